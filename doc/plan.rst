@@ -1,0 +1,265 @@
+Melanite-TXAGG plan
+===================
+
+Melanite-TXAGG builds the A-MPDUs of a Wi-Fi 7 access point for its 2.4, 5 and
+6 GHz radios. A TXOP start names a radio, an access category and an airtime
+limit. The engine picks a TID, admits MPDUs within the PPDU's airtime, the
+station's A-MPDU byte limit and the block-ack window, fetches their payload
+over AXI, frames them and streams the A-MPDU to the radio's PHY port.
+Block-ack results retire acknowledged MPDUs and leave the others for
+retransmission. The block is implemented flat in ASAP7 at 1.0625 GHz. The top
+module and the sign-off level are both ``txagg``.
+
+What is seen at the ports and registers is specified in ``interface.rst``.
+
+Units
+-----
+
+==================  ===================  ==================  ==========================
+Unit                Module               Clock               Memories
+==================  ===================  ==================  ==========================
+Fetcher             txagg_fetch          clk_noc, clk_core   fabric FIFO
+Scheduler           txagg_sched          clk_core            TID state, head descriptors
+Packer              txagg_pack           clk_core            station table
+Window manager      txagg_window         clk_core            block-ack bitmaps
+Payload staging     txagg_staging        clk_core            staging banks
+Framing stream      txagg_frame          clk_core
+PHY port (three)    txagg_phy_port       clk_core, clk_phyN  PHY FIFOs
+Registers           txagg_regs           clk_apb, clk_core
+Receive DMA pipe    txagg_rxdma_pipe     clk_noc
+Top                 txagg                all
+==================  ===================  ==================  ==========================
+
+The number of TIDs that the scheduler compares per cycle is the parameter
+``SCHED_CANDIDATES`` (8, 16 or 32, default 16).
+
+Every SRAM, clock gate and synchronizer sits behind a wrapper:
+``txagg_sram_sp`` (single port, one per macro type by parameter),
+``txagg_sram_2c`` (two-clock register file), ``txagg_clock_gate``,
+``txagg_sync`` (two-flop synchronizer) and ``txagg_reset_sync``.
+
+Unit interfaces
+---------------
+
+All signals below are on clk_core unless stated. A valid/ready pair
+transfers when both are high at a rising edge. Radios are indexed 0 (2.4 GHz),
+1 (5 GHz) and 2 (6 GHz); per-radio signals are vectors indexed by radio.
+
+Resets in clk_core
+~~~~~~~~~~~~~~~~~~
+
+``txagg`` gives every core unit ``rst_n``, the core reset synchronized on both
+edges, used as a synchronous reset. ``phy_reset[2:0]`` is high while a PHY
+domain is in reset, and ``noc_reset`` while clk_noc is, both synchronized into
+clk_core.
+
+TXOP queue to scheduler
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The scheduler owns the ``txop_`` port and its four-entry queue.
+
+Scheduler to packer (grant)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  =====  ========================================================
+Signal             Width  Meaning
+=================  =====  ========================================================
+grant_valid        1      a winner, or no candidate
+grant_ready        1      packer idle
+grant_empty        1      no candidate: the packer sends a zero-count header
+grant_radio        2      TXOP radio
+grant_airtime      16     TXOP airtime limit
+grant_tid          9      winner's TID index
+grant_session      6      winner's session
+grant_ring_base    24     ring base, address bits 39:16
+grant_tail         12     tail sequence number
+grant_head         128    head descriptor entry
+=================  =====  ========================================================
+
+Packer to scheduler (verdict)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================  =====  ==========================================================
+Signal            Width  Meaning
+================  =====  ==========================================================
+verdict_valid     1      one pulse for each grant that was not empty
+verdict_kind      2      0 admitted, 1 nothing fits this TXOP (exclude and pass
+                         again), 2 unfittable (flag), 3 descriptor error on the
+                         first descriptor (exclude and pass again)
+verdict_tid       9      the granted TID
+verdict_bytes     24     PSDU length charged to the deficit
+head_write        1      write the head descriptor of verdict_tid
+head_data         128    descriptor at the TID's new next sequence number
+================  =====  ==========================================================
+
+Packer and window manager
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================  =====  ===  =====================================================
+Signal               Width  Dir  Meaning
+===================  =====  ===  =====================================================
+win_req_valid        1      p>w  read a session's window
+win_req_session      6      p>w
+win_rsp_valid        1      w>p  one cycle or more later
+win_rsp_start        12     w>p  window start
+win_rsp_next         12     w>p  next sequence number
+win_rsp_size         11     w>p  window size (64 to 1,024)
+retx_req_valid       1      p>w  find the next unacknowledged SN
+retx_req_session     6      p>w
+retx_req_from        12     p>w  search from this SN
+retx_rsp_valid       1      w>p
+retx_rsp_found       1      w>p  an unacknowledged SN exists in [from, next)
+retx_rsp_sn          12     w>p  the first such SN
+commit_valid         1      p>w  the walk's result
+commit_session       6      p>w
+commit_next          12     p>w  new next SN; [old next, commit_next) are sent now
+===================  =====  ===  =====================================================
+
+A commit sets the session's pending flag, also when only retransmissions were
+admitted.
+
+Packer and fetcher
+~~~~~~~~~~~~~~~~~~
+
+==================  =====  ===  ====================================================
+Signal              Width  Dir  Meaning
+==================  =====  ===  ====================================================
+walk_valid          1      p>f  read descriptors for the walk
+walk_ready          1      f>p
+walk_addr           36     p>f  address bits 39:4 of the first descriptor
+walk_beats          5      p>f  1 to 16, never crossing a 256-byte boundary
+desc_valid          1      f>p  one descriptor beat, in order
+desc_data           128    f>p
+desc_error          1      f>p  the beat returned SLVERR or DECERR
+mpdu_valid          1      p>f  an admitted MPDU, in PPDU order
+mpdu_ready          1      f>p
+mpdu_radio          2      p>f
+mpdu_desc_addr      36     p>f  its descriptor's address bits 39:4
+mpdu_sn             12     p>f
+mpdu_last           1      p>f  last MPDU of the PPDU
+==================  =====  ===  ====================================================
+
+Packer to framing stream (PPDU header)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  =====  ===================================================
+Signal             Width  Meaning
+=================  =====  ===================================================
+ppdu_valid         1      a PPDU, sent before its first MPDU command
+ppdu_ready         1
+ppdu_radio         2
+ppdu_header        128    the header word as sent on the PHY port
+ppdu_session       6      for the abort notice
+=================  =====  ===================================================
+
+Fetcher to staging and framing stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+====================  ======  ===  =================================================
+Signal                Width   Dir  Meaning
+====================  ======  ===  =================================================
+stage_wr_valid        1       f>s  one payload word
+stage_wr_ready        1       s>f  low while a stream read holds the bank
+stage_wr_addr         10      f>s  staging word address
+stage_wr_data         128     f>s
+info_valid[r]         3       f>x  descriptor re-read of the next MPDU of radio r
+info_ready[r]         3       x>f
+info_data[r]          28x3    f>x  {last, desc_error, sn[11:0], len[13:0]}
+staged[r]             3       f>x  one word of radio r was written to staging
+end_valid[r]          3       f>x  the last word of an MPDU of radio r was staged
+end_error[r]          3       f>x  that MPDU had an error beat
+release[r]            2x3     x>f  words of radio r that the stream has read (0 to 2)
+====================  ======  ===  =================================================
+
+Staging regions: radio 2 uses words 0 to 511, radio 1 words 512 to 767, and
+radio 0 words 768 to 1,023. Each region is a ring. An MPDU's payload starts on
+a new word. After a descriptor error no more entries follow for that PPDU.
+
+Framing stream and staging
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================  =======  ===  ====================================================
+Signal            Width    Dir  Meaning
+================  =======  ===  ====================================================
+rd_valid[1:0]     2        x>s  up to two reads in one cycle, to different banks
+rd_addr[1:0]      10x2     x>s
+rd_data[1:0]      128x2    s>x  two cycles after the request
+================  =======  ===  ====================================================
+
+The bank of a word is its address modulo 4.
+
+Framing stream to PHY ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  =======  ===  =================================================
+Signal             Width    Dir  Meaning
+=================  =======  ===  =================================================
+fifo_write[r]      3        x>p  one word into radio r's PHY FIFO
+fifo_data[r]       128x3    x>p
+fifo_first[r]      3        x>p  header word
+fifo_last[r]       3        x>p  last word of the PPDU
+fifo_abort[r]      3        x>p  with last: the PPDU is void
+fifo_free[r]       7x3      p>x  free entries as the core side counts them
+=================  =======  ===  =================================================
+
+Window manager to scheduler
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``session_active[63:0]``, ``session_pending[63:0]``, ``session_unacked[63:0]``
+(the window start differs from the next sequence number) and
+``session_next[767:0]`` (twelve bits a session) are the window manager's
+registers, read by the scheduler to keep each TID's eligibility. The
+scheduler also snoops STATION writes on the table bus for each station's radio
+and quantum.
+
+Framing stream to window manager
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``abort_valid`` and ``abort_session`` clear a session's pending flag when its
+PPDU ends aborted or is lost to a reset.
+
+Registers and the core units
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================  =====  ==============================================================
+Signal            Width  Meaning
+================  =====  ==============================================================
+table_valid       1      a table access, held until its acknowledge
+table_write       1
+table_select      2      0 TID_STATE, 1 HEAD (scheduler), 2 STATION (packer),
+                         3 SESSION (window manager)
+table_index       10
+table_wdata       128
+table_ack_*       1      from the owning unit, one cycle
+table_rdata_*     128
+control_enable    1      CONTROL.ENABLE
+station_write     1      a STATION entry was written (ends unfittable flags)
+station_index     6
+================  =====  ==============================================================
+
+Events into the registers' core side, each a one-cycle pulse:
+``event_word`` and ``event_demand`` (stream), ``event_stale`` (window),
+``event_discard`` and ``event_unfit`` with ``unfit_tid`` (scheduler),
+``event_desc_error`` and ``event_payload_error`` with ``error_info`` (fetcher and
+packer), ``event_abort`` (stream). The window manager pushes completion entries
+with ``cq_valid``, ``cq_ready`` and ``cq_entry[31:0]`` in the CQ_DATA format.
+
+Wrappers
+~~~~~~~~
+
+Single-port SRAMs (``txagg_sram_256x128``, ``txagg_sram_256x64``,
+``txagg_sram_64x256``, ``txagg_sram_128x64``) have the ports ``clk``,
+``enable``, ``write``, ``addr``, ``wdata`` and ``rdata``. A read with
+``enable`` high and ``write`` low at one edge gives ``rdata`` after that edge,
+which holds until the next read. Writes take the whole word.
+
+Two-clock register files (``txagg_sram_2c_128x128`` and ``txagg_sram_2c_64x128``,
+each two macros side by side) have ``write_clk``, ``write_enable``,
+``write_addr``, ``write_data``, ``read_clk``, ``read_enable``, ``read_addr``
+and ``read_data``, with the same read timing on ``read_clk``.
+
+``txagg_clock_gate`` has ``clk``, ``enable``, ``test_enable`` and
+``gated_clk``. ``txagg_sync`` (parameter ``WIDTH``) has ``clk``, ``rst_n``,
+``d`` and ``q``, two flops per bit. ``txagg_reset_sync`` has ``clk``,
+``rst_in_n``, ``test_mode`` and ``rst_out_n``: both edges of ``rst_in_n`` are
+synchronized by two flops, and in test mode the output follows ``rst_in_n``.
