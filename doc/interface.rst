@@ -225,12 +225,14 @@ of its window, from the window start upwards, then new MPDUs from the
 session's next sequence number upwards. An MPDU is admitted while all of the
 following hold after adding its subframe:
 
-* the PSDU length is at most the airtime budget, which is the TXOP's airtime
-  times the station's rate (STATION word 0) divided by 256,
+* the PSDU length, which is the subframes' total rounded up to a multiple of
+  16 bytes, is at most the airtime budget, which is the TXOP's airtime times
+  the station's rate (STATION word 0) divided by 256,
 * the PSDU length is at most the station's A-MPDU byte limit,
 * a new MPDU's sequence number lies within the window (its distance from the
-  window start, modulo 4,096, is less than the window size), and it is below
-  the tail,
+  window start, modulo 4,096, is less than the window size), and it is
+  queued (its distance from the session's next sequence number, modulo 4,096,
+  is less than the distance of the tail from it),
 * the A-MPDU holds fewer than 256 MPDUs.
 
 The walk stops at the first MPDU that fails a test. When the first MPDU of the
@@ -331,7 +333,8 @@ BA_STALE_COUNT. Otherwise, with ``d = (SSN - window start) mod 4096``:
 * No block-ack: nothing is retired, and the pending flag is cleared. All
   MPDUs of the PPDU stay unacknowledged.
 * d below 2,048: the result is ahead of or at the window start. The MPDUs
-  from the window start up to SSN - 1 are retired as failed. Then every
+  still unacknowledged from the window start up to the lesser of SSN and the
+  next sequence number, less one, are retired as failed. Then every
   MPDU whose sequence number lies in the bitmap and between the window start
   and the session's next sequence number, and whose bit is one, is retired as
   acknowledged.
@@ -384,9 +387,13 @@ Offset   Name                 Access  Domain  Meaning
 
 IRQ_STATUS bits: 0 DESC_ERROR, 1 PAYLOAD_ERROR, 2 UNFIT, 3 CQ_NOT_EMPTY (read
 only, high while CQ_COUNT is not zero), 4 BA_STALE, 5 TXOP_DISCARD,
-6 PPDU_ABORT, 7 CORE_RESET (set when a core reset ends). ``irq`` is high while
+6 PPDU_ABORT, 7 CORE_RESET (set when a core reset ends, the first time too). ``irq`` is high while
 ``IRQ_STATUS & IRQ_ENABLE`` is not zero; a change reaches ``irq`` within four
 clk_apb cycles.
+
+Every core register resets to 0 with the core, except IRQ_ENABLE bit 7, which
+resets to 1, so that the end of a core reset raises ``irq``. Software sets
+CONTROL.ENABLE after it has written the tables. The counters wrap modulo 2^32.
 
 ERROR_INFO: bit 31 payload (1) or descriptor (0), bits 29:28 radio (3 for a
 walk), bits 20:12 TID, bits 11:0 sequence number.
@@ -406,7 +413,10 @@ Tables
 ~~~~~~
 
 A table access selects a table and an entry in TABLE_SELECT, and is started by
-a write to TABLE_COMMAND, which completes when the access is done.
+a write to TABLE_COMMAND, which completes when the access is done. A command
+other than 1 or 2, a table code above 3, an index beyond the table's entries,
+or a SESSION write with a window size code above 4 completes with PSLVERR and
+has no effect.
 
 =====  ===========  =======  ====  ==============================================
 Table  Name         Entries  Bits  Fields
@@ -466,8 +476,11 @@ core       Clears the scheduler's summary and exclusions, every session and
            staging pointers, the stream and the core side of every crossing.
            The far side of each crossing is held in reset with it: the AXI
            manager stops issuing and discards the beats of bursts already
-           issued, each PHY port ends a PPDU in progress with an aborted last
-           beat, and the APB side completes core accesses with PSLVERR.
+           issued, and the APB side completes core accesses with PSLVERR.
+           Each PHY port, whose own domain keeps running, drops the words
+           left in its FIFO and ends a PPDU in progress with one more beat
+           that has ``PFX_last`` and ``PFX_abort`` high (and waits for
+           ``PFX_ready`` as usual).
            Tables in SRAM keep their contents; software rewrites TID_STATE
            entries and reopens sessions after CORE_RESET.
 noc        Resets the AXI manager and the pass-through pipeline, together with

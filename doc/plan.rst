@@ -33,10 +33,9 @@ Top                 txagg                all
 The number of TIDs that the scheduler compares per cycle is the parameter
 ``SCHED_CANDIDATES`` (8, 16 or 32, default 16).
 
-Every SRAM, clock gate and synchronizer sits behind a wrapper:
-``txagg_sram_sp`` (single port, one per macro type by parameter),
-``txagg_sram_2c`` (two-clock register file), ``txagg_clock_gate``,
-``txagg_sync`` (two-flop synchronizer) and ``txagg_reset_sync``.
+Every SRAM, clock gate and synchronizer sits behind a wrapper (``txagg_sram_*``,
+``txagg_clock_gate``, ``txagg_sync`` and ``txagg_reset_sync``), described
+under Wrappers below.
 
 Unit interfaces
 ---------------
@@ -263,3 +262,5 @@ and ``read_data``, with the same read timing on ``read_clk``.
 ``d`` and ``q``, two flops per bit. ``txagg_reset_sync`` has ``clk``,
 ``rst_in_n``, ``test_mode`` and ``rst_out_n``: both edges of ``rst_in_n`` are
 synchronized by two flops, and in test mode the output follows ``rst_in_n``.
+
+.. include:: physical.rst

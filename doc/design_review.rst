@@ -1,0 +1,224 @@
+Melanite-TXAGG design review
+============================
+
+The plan and the specification's limits were read against the requirements,
+and every fault below was shown with a concrete case. Rows R1 to R14 come from
+the first reading, which worked through ordinary operation, limits, errors,
+mode changes and the budgets. Rows C1 to C6 come from a second reading of the
+plan. Each fix is now part of the specification or the plan. None of the runs
+named here exists yet, so each is marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Three radios run long A-MPDUs from one shared staging pool of 1,024
+       words. Freed space is granted in turn, and the 2.4 GHz radio drains
+       0.038 words per core cycle against a grant of 0.088. Within about
+       20,000 cycles the pool holds mostly its words, and the 6 GHz port runs
+       at a quarter of its rate and underruns.
+     - serious
+     - A staging region for each radio (512 words for 6 GHz, 256 each for 5
+       and 2.4 GHz) with its own pointers, and a fetch command queue for each
+       radio.
+     - workload run with three radios and long A-MPDUs, asserting that no PHY
+       port idles inside a PPDU (planned)
+   * - R2
+     - The throughput figure counted the cycles in which the arbiter could
+       issue, so a stream with one stall in every MPDU still read 16.
+     - serious
+     - The denominator counts demand cycles from the radios' state, the word
+       count is checked against the bytes at the PHY ports, and no port may
+       idle inside a PPDU. 16 bytes per cycle is stated as the peak, beside
+       the PHY bound (4.48 GB/s) and the AXI bound (12.8 GB/s).
+     - workload run's figure, and a mutant that adds one stall to every MPDU
+       and must bring it below 16 (planned)
+   * - R3
+     - A voice TXOP on the 5 GHz radio picked a background TID with a larger
+       deficit, so voice could wait without bound.
+     - serious
+     - Candidates are masked by the TXOP's access category through the TID to
+       access category map.
+     - scheduling run with queues of every access category on one station
+       (planned)
+   * - R4
+     - A station at 8.6 Mb/s with an 11,454-byte head MPDU and a 5,484 us
+       TXOP has a budget of 5,895 bytes. The packer admits nothing, the
+       deficit is not charged, and the same TID wins every later TXOP on the
+       radio.
+     - serious
+     - A TID that admits nothing is excluded for the TXOP and the scheduler
+       passes again. A head that can never fit sets UNFIT and stays excluded
+       until software writes its TID_STATE or STATION entry.
+     - scheduling run with one unfittable head beside fittable TIDs on the
+       same radio (planned)
+   * - R5
+     - SN 100 to 109 are sent and all but 107 are acknowledged, with nothing
+       new queued. With a non-empty queue as the rule, SN 107 is never resent.
+       Read the other way, a TXOP before the result resends every MPDU in
+       flight.
+     - serious
+     - A candidate has new or unacknowledged MPDUs and no result pending. The
+       session's pending flag is set by the walk's commit and cleared by a
+       result, a no-block-ack result or the PPDU's abort.
+     - window run with a single loss, and with a TXOP start between framing
+       and the result (planned)
+   * - R6
+     - ``rst_phy5_n`` alone with 10 words queued resets the read pointer from
+       90 to 0, the core side counts 100 words in a 64-entry FIFO, and stale
+       words reach the radio. A core reset during an APB read hangs the bus.
+       A noc reset with 16 bursts outstanding leaves 256 staging words
+       reserved.
+     - serious
+     - Each reset is synchronized into every domain that it shares a crossing
+       with, and both ends of each FIFO and handshake reset together. Radio
+       contexts and staging regions are flushed, the PPDU in progress ends
+       aborted, a TXOP start for a radio in reset is discarded and counted, a
+       core access during a core reset gets PSLVERR, and clk_noc is reset with
+       the fabric.
+     - resets run, each reset alone in mid-traffic with an access on every
+       port in the first cycle after it ends (planned), and signoff crossings
+   * - R7
+     - ``rst_core_n`` falls 0.3 ns after an edge with ``ba_valid`` and
+       ``ba_ready`` high. The MAC counts the beat, but the window manager's
+       input register is reset and the beat is lost. ``axi_arvalid`` stays
+       high into the noc reset.
+     - serious
+     - Every valid and ready output is low while the logic behind it is in
+       reset, and both come from the same synchronized reset (as changed by
+       C6).
+     - resets run, asserting each reset at a random phase with handshakes
+       active (planned)
+   * - R8
+     - The fabric FIFO carried only the 128 data bits, so a DECERR on a
+       descriptor was used as a descriptor and an SLVERR on payload went out
+       with a valid FCS.
+     - serious
+     - RRESP and the beat's tag cross in a flop side FIFO. A descriptor error
+       ends the walk before that MPDU, and a payload error inverts that MPDU's
+       FCS. Both set a status bit and raise ``irq``.
+     - errors run with error responses on walk, re-read and payload beats
+       (planned)
+   * - R9
+     - Window of 1,024 at start 0. PPDU A (SN 0 to 999) is acknowledged but
+       for SN 10, the start moves to 10, and PPDU B adds SN 1,000 to 1,033. A
+       duplicate of result A clears the bits that now hold SN 1,024 to 1,033.
+       A result with SSN 50 leaves bit 10 set for ever.
+     - serious
+     - With d = (SSN - window start) mod 4,096, a result wholly behind the window
+       is stale (as refined by C1), MPDUs before an SSN ahead of the start are retired as failed,
+       and only bits between the start and the next sequence number are
+       cleared.
+     - window run with duplicate, stale and ahead-of-window results, and the
+       window protocol model (planned)
+   * - R10
+     - Macros draw 55 mW and logic about 25 mW on 48,900 um2, and the PHY
+       FIFO stack put 12 mW on 1,404 um2 in a die corner. A sheet model fed at
+       single points on a 50 um grid gave a worst drop of 3.7 to 4.9%.
+     - serious (estimate)
+     - Feeds are bump footprints, the PHY FIFOs form a row along the south
+       edge off the corner, and the M8 and M9 straps are set by an IR run on
+       the floorplan before the outline is frozen.
+     - early IR run (planned), then signoff IR
+   * - R11
+     - The west side needs 142 um and the corridor 25 um, leaving 104 um. The
+       bitmap group (80.5 um) and two PHY FIFO columns (30.7 um) had to stack,
+       needing 177.6 um of the 180.5 um core height, and under 7,170 um2 of
+       cells the core was too short. Macros also covered the east edge, where
+       the PHY pins need M4.
+     - serious
+     - The PHY FIFOs form one 28 um row of three facing pairs along the south
+       edge, so the east side needs 121.6 um of height. If the first
+       synthesis gives a core too small for the plan, the floorplan is
+       redesigned and the outline rule stays.
+     - first placed floorplan and the floorplan check in CI (planned)
+   * - R12
+     - The specification's cell ceiling of 100,000 was read as the size bar
+       in place of 50,000.
+     - not adopted
+     - The cell figure is an estimate. The ceiling is twice it because
+       synthesis settings alone move the count by about half. The design is
+       still sized to about 50,000 cells through ``SCHED_CANDIDATES``.
+     - cell count of the first synthesis, reported against 50,000 (planned)
+   * - R13
+     - The clk_core period of 0.941176 ns lies below the exact 0.9411765 ns,
+       and uncertainties of 0.02824 and 0.04688 ns lie above 3%.
+     - minor
+     - Taken into the limits: the uncertainties are 0.028235 and 0.046875 ns.
+       The period stays, being within the timer's rounding.
+     - signoff lock and timing
+   * - R14
+     - A crossing bound of 0.94 ns with ``-ignore_clock_latency`` and 80 ps
+       of source skew lets the bits of a Gray pointer launched on clk_core
+       arrive up to about 0.97 ns apart, more than the source period.
+     - minor
+     - Taken into the limits: the crossing bound is 0.6 ns, which keeps the
+       worst spread at 0.76 ns.
+     - signoff crossings and timing
+   * - C1
+     - Window start 100 with SN 100 to 163 in flight. The recipient's
+       scoreboard lags and answers with SSN 80 and a 64-bit bitmap. The
+       result was dropped as stale, its acknowledgements were lost, and the
+       session stalled.
+     - serious
+     - Fixed in the specification: with b = 4,096 - d, a result is dropped
+       only when b is at least the bitmap length. Otherwise its bits from b
+       onwards are applied. The pending flag is cleared in both cases.
+     - window run with SSN behind the start by less than and by exactly the
+       bitmap length, and the window protocol model (planned)
+   * - C2
+     - ``rst_phy5_n`` is asserted with payload bursts of radio 1 outstanding.
+       After the reset their beats return and are staged as payload of the
+       radio's next PPDU.
+     - serious
+     - The record of outstanding bursts is kept in clk_noc. Bursts of the
+       reset radio are marked dead and their beats discarded, and no new
+       fetch for that radio is issued until the last of them has returned.
+     - resets run, with a PHY reset and a core reset while bursts are
+       outstanding and the next PPDU checked byte for byte (planned)
+   * - C3
+     - A walk admits ten MPDUs and the header announces their length. The
+       re-read of the fourth descriptor returns SLVERR, and the PPDU ends after
+       three MPDUs, shorter than its header.
+     - serious
+     - The PPDU is filled to its announced length with EOF padding delimiters
+       and ends normally. The MPDUs not sent stay unacknowledged, and the
+       header's MPDU count may exceed the MPDUs sent.
+     - errors run with an error on the re-read of a middle descriptor
+       (planned)
+   * - C4
+     - ``rst_noc_n`` is asserted while a walk waits for its descriptor beats.
+       The reads are lost in the fabric, and the core waits for them without
+       end.
+     - serious
+     - A noc reset, as seen in clk_core, aborts every walk and every PPDU
+       that waits for AXI data. They are marked aborted, their sessions'
+       pending flags are cleared and their staging space is released.
+     - resets run, with a noc reset during a walk and during a PPDU's fetch
+       (planned)
+   * - C5
+     - 52-byte MPDUs give 60-byte subframes. The payload takes four staging
+       words, the last holding 4 bytes, so four reads give 60 bytes and the
+       stream reaches only 15.0 bytes per cycle.
+     - serious
+     - Two consecutive staging words (in different banks) are read in each
+       cycle and aligned to output words before the CRC, and one MPDU's end
+       and the next one's start are folded into the same cycle.
+     - workload run with 52-byte MPDUs and with every length whose last word
+       holds 1 to 4 bytes, figure at 16 (planned)
+   * - C6
+     - ``rst_core_n`` is asserted asynchronously just before a clk_core edge
+       and drops ``ba_ready`` inside the setup window of the MAC, which is
+       not in reset.
+     - serious
+     - Both edges of every reset are synchronized into each domain that uses
+       it. The port's valid and ready and the logic behind them are reset
+       from the same registered signal, so they change at one clock edge.
+     - resets run, asserting each reset at a random phase and counting
+       transfers on both sides (planned), and signoff crossings

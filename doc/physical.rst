@@ -1,0 +1,354 @@
+Clocks
+------
+
+Every clock enters at its own port and is mutually asynchronous with the
+others. Setup uncertainty is exactly 3% of the period, and hold uncertainty is
+8 ps. Setup is met at SS (0.63 V, 100 C), and hold at SS and FF, in both modes,
+with 5% OCV.
+
+=========  ==============  ==========  ===========  ===========  ==========
+Clock      Source          Frequency   Period (ps)  Setup        Hold
+                                                    uncertainty  uncertainty
+                                                    (ps)         (ps)
+=========  ==============  ==========  ===========  ===========  ==========
+clk_core   SoC PLL         1.0625 GHz  941.176      28.235       8
+clk_noc    fabric PLL      800 MHz     1,250        37.5         8
+clk_phy6   6 GHz radio     640 MHz     1,562.5      46.875       8
+clk_phy5   5 GHz radio     320 MHz     3,125        93.75        8
+clk_phy2   2.4 GHz radio   160 MHz     6,250        187.5        8
+clk_apb    peripheral PLL  200 MHz     5,000        150          8
+clk_test   tester          200 MHz     5,000        150          8
+=========  ==============  ==========  ===========  ===========  ==========
+
+``clk_test`` exists only in the shift mode, where it is defined on all six
+clock ports. The clk_core period is given as 941.176 ps, which lies 0.5 fs
+below the exact period and within the timer's rounding.
+
+Resets
+------
+
+Each domain has its own active-low reset port (``rst_core_n``, ``rst_noc_n``,
+``rst_phy6_n``, ``rst_phy5_n``, ``rst_phy2_n``, ``rst_apb_n``). Every reset is
+synchronized on both edges by a ``txagg_reset_sync`` into each domain that uses
+it, and the logic takes the result as a synchronous reset, because ASAP7 has no
+scan flop with an asynchronous reset. The port's valid and ready outputs and
+the logic behind them are reset from the same registered signal, so they
+change at one clock edge.
+
+A domain's reset is also synchronized into every domain that it shares a
+crossing with, and both ends of each FIFO and handshake are held in reset
+together. This gives 16 reset synchronizers.
+
+=========  ==================================================================
+Domain     Resets synchronized into it
+=========  ==================================================================
+clk_core   rst_core_n, rst_noc_n, rst_phy6_n, rst_phy5_n, rst_phy2_n,
+           rst_apb_n
+clk_noc    rst_noc_n, rst_core_n
+clk_phyN   rst_phyN_n, rst_core_n (one pair for each radio)
+clk_apb    rst_apb_n, rst_core_n
+=========  ==================================================================
+
+In test mode the synchronizer output follows its input, so the tester controls
+every reset directly. In the functional mode a reset port reaches only the
+first stage of its synchronizers. That path is asynchronous by design, so it
+gets the same bound as a crossing (below) rather than a full false path.
+
+Crossings
+---------
+
+==================  ==================  =========================================
+Crossing            Direction           Structure
+==================  ==================  =========================================
+Fabric FIFO         clk_noc to          two fakeregfile_128x64 (128 x 128), Gray
+                    clk_core            pointers through two-flop synchronizers
+RRESP side FIFO     clk_noc to          flop FIFO beside the fabric FIFO with
+                    clk_core            each beat's RRESP and tag
+Command FIFO        clk_core to         flop FIFO of fetch commands
+                    clk_noc
+PHY FIFOs (three)   clk_core to         two fakeregfile_64x64 each (64 x 128),
+                    clk_phyN            Gray pointers through two-flop
+                                        synchronizers
+Register access     clk_apb and         request and acknowledge levels through
+                    clk_core            two-flop synchronizers, data held stable
+                                        while they cross
+Interrupt           clk_core to         ``IRQ_STATUS & IRQ_ENABLE`` summary, one
+                    clk_apb             level through a two-flop synchronizer
+Reset               each reset port to  ``txagg_reset_sync``
+synchronizers       each domain
+==================  ==================  =========================================
+
+Every path from a register or macro of one domain to a register or macro of
+another has ``set_max_delay 0.6 -ignore_clock_latency`` and
+``set_false_path -hold``. The bound is set by the Gray pointers. Their bits must
+arrive at the synchronizer within one period of the fastest launching clock,
+clk_core, so that a sampling edge sees at most one bit in transition. The
+worst spread between two bits is the bound plus the skew of the launching
+flops plus the skew of the capturing flops, 0.6 + 0.08 + 0.08 = 0.76 ns. This
+is 0.18 ns inside the 0.941 ns clk_core period. In the flop FIFOs and the
+register handshake the data is written before the pointer or request that
+announces it, and is read only after that has passed two synchronizer flops,
+so the same bound covers the data with margin.
+
+Modes and scan
+--------------
+
+=====  ===================================  =========  =======
+Mode   Clocks                               test_mode  scan_en
+=====  ===================================  =========  =======
+func   the six clocks, asynchronous         0          0
+shift  ``clk_test`` at 200 MHz on all six   1          1
+       clock ports
+=====  ===================================  =========  =======
+
+The flops are swapped to SDFH after the floorplan and stitched into 16 chains
+of near-equal length by location after the first global placement. Within a
+chain the domains follow the order clk_phy2, clk_phy5, clk_phy6, clk_apb,
+clk_noc, clk_core. Each change of domain passes through a DLLx1 lockup latch
+clocked by the domain before. The latch is transparent while that clock is low,
+so data launched at a rising edge moves on only at the falling edge, and half
+a shift period (2.5 ns) covers the difference in depth between the trees. SDFH
+has only a QN output, so every flop inverts the chain data, and the chain
+order records the inversions between ``scan_in`` and each flop.
+
+Reset synchronizer flops stay off the chains, because in test mode the resets
+bypass them. No chain ends on the first stage of a synchronizer, so that stage
+drives only its second stage. Every clock gate takes ``scan_en`` on its test
+enable, so every flop is clocked during shift.
+
+Floorplan
+---------
+
+Size
+~~~~
+
+The core is the standard-cell area of the first synthesis plus the macro area,
+over a starting utilization of 54%, with an aspect of 1.5:1 (width to height).
+The outline is set from the first synthesis and frozen at RTL freeze. No
+synthesis has been run yet, so the figures below use the estimate of 8,000 um2
+of cells for about 50,000 cells.
+
+==================  ============  ==========  =====  ===========  ============================
+Macro               Size (um)     Each (um2)  Count  Total (um2)  Function
+==================  ============  ==========  =====  ===========  ============================
+fakeram_256x128     16.72 x 84    1,404.48    6      8,426.88     staging (4), head
+                                                                  descriptors (2)
+fakeram7_64x256     33.25 x 46.8  1,556.10    4      6,224.40     block-ack bitmaps
+fakeram_256x64      16.72 x 42    702.24      2      1,404.48     TID state
+fakeram7_128x64     16.72 x 21.6  361.15      1      361.15       station table
+fakeregfile_128x64  8.36 x 33.6   280.90      2      561.79       fabric FIFO
+fakeregfile_64x64   8.36 x 28     234.08      6      1,404.48     PHY FIFOs
+total                                         21     18,383.18
+==================  ============  ==========  =====  ===========  ============================
+
+With the estimate, the core is (8,000 + 18,383) / 0.54 = 48,860 um2, which at
+1.5:1 gives 270.7 x 180.5 um.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Payload enters at the west edge, is staged along the south, framed in the
+east half and leaves at the east edge. The macros are placed along that path.
+Macros are R0 or MY only, so that their M4 pins face the logic that uses them,
+and each is flush with the core edge or at least 15 um from it. Their halos
+keep the rows beside them legal and tapped. In R0 the pins of every macro face
+west, and in MY east.
+
+* The two fabric FIFO macros are stacked in the north-west corner, flush with
+  the north and west edges, with their pins east. The fetcher lies at their
+  pins, so its clk_noc side writes them and its clk_core side reads them and
+  writes the staging banks below. The AXI pins are on the west edge under
+  them.
+* The four staging banks and the two head descriptor macros form the south
+  row as three back-to-back pairs (staging banks 0 and 1, banks 2 and 3, then
+  the head pair), with a 14 um pin channel between pairs. The row starts
+  15 um from the west edge, so the outer pins of the first bank face a strip
+  of logic, and the outer pins of the last head macro face the corridor.
+  Fetch writes come down from the fetcher at the west end, and the stream
+  reads leave eastwards across the corridor. The head pair sits at the east
+  end because it is read only once for each grant.
+* The TID state pair, facing each other across a 14 um channel, and the
+  station table, back to back with the second of them, sit on the north edge
+  east of the fabric FIFO, above the scheduler and the packer that read them
+  once for each grant. The registers lie between them and the corridor,
+  close to the APB pins.
+* The four block-ack bitmaps form a 2 x 2 group flush with the north and east
+  edges, as two columns whose pins face a 14 um channel that holds the
+  window manager. The ``ba_`` pins are on the north edge between the corridor
+  and the group.
+* The six PHY FIFO macros form one 28 um row flush with the south edge and
+  15 um from the east edge, as three facing pairs with the radio's PHY port
+  logic in each pair's 10.28 um channel. The 6 GHz pair is nearest the east
+  edge and the 2.4 GHz pair furthest, so the fastest port has the shortest
+  wires. The row spreads the 12 mW of these macros along the edge instead of
+  stacking them in the corner.
+* The framing stream fills the band between the bitmap group and the PHY row.
+
+Width and height budgets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================================================  ==========
+Across the core, west to east                          Width (um)
+=====================================================  ==========
+strip west of the south row                            15.0
+south row: three pairs of 2 x 16.72 um and the two     128.3
+14 um channels between them
+pass-through corridor                                  25.0
+east side                                              102.4
+core width                                             270.7
+=====================================================  ==========
+
+The east side needs 80.5 um for the bitmap group (2 x 33.25 um and its 14 um
+channel) and 81.0 um for the PHY row (three pairs of 2 x 8.36 um with a
+10.28 um channel each). The PHY row with its 15 um from the east edge takes
+96 um, so 6.4 um is left between the row and the corridor, and 21.9 um beside
+the bitmap group.
+
+=====================================================  ===========
+Down the east side, north to south                     Height (um)
+=====================================================  ===========
+bitmap group, 2 x 46.8 um                              93.6
+band for the framing stream                            58.9
+PHY FIFO row                                           28.0
+core height                                            180.5
+=====================================================  ===========
+
+The plan holds while the core is at least 143.3 + 25 + 96 = 264 um wide. At
+1.5:1 that is a core of 46,600 um2, which needs at least 6,800 um2 of cells at
+54%, 85% of the estimate. If the first synthesis gives less, the floorplan is
+redesigned and the outline rule stays.
+
+Pass-through corridor
+~~~~~~~~~~~~~~~~~~~~~
+
+A macro-free corridor 25 um wide runs from the north edge to the south edge
+between the south row and the east groups. It holds the ``rxdma_in_`` and
+``rxdma_out_`` pins, in the same span of both edges, the two register
+stages of the pass-through and their clk_noc branch. The first stage is kept
+in the corridor's north half and the second in its south half, so a pin is at
+most about 90 um from its stage. Each hop lies well inside its budget (662 ps
+between a pin and its stage, 1,212 ps between the stages).
+
+The 257 wires run straight on M5 and M7, the vertical layers. On every second
+track, 25 um holds 260 wires on M5 (0.096 um) and 195 on M7 (0.128 um), so
+the bus and its pins take a little over half of the corridor. The staging reads
+cross the corridor on the horizontal layers.
+
+Pins
+~~~~
+
+=====  ==========================================================  =====  ==========
+Edge   Ports                                                       Pins   Layers
+=====  ==========================================================  =====  ==========
+West   ``axi_``, clk_noc, rst_noc_n                                185    M4, M6
+North  ``rxdma_in_`` (in the corridor), ``apb_``, ``irq``,         432    M5, M7
+       ``txop_``, ``ba_``, clk_core, rst_core_n, clk_apb,
+       rst_apb_n
+South  ``rxdma_out_`` (in the corridor), ``scan_in``,              291    M5, M7
+       ``scan_out``, ``scan_en``, ``test_mode``
+East   ``phy6_``, ``phy5_``, ``phy2_``, clk_phyN, rst_phyN_n       117    M4, M6
+=====  ==========================================================  =====  ==========
+
+The macros obstruct M1 to M4 only, so pins on M4 are kept off the stretches
+of edge where a macro is flush with it. The AXI pins lie on the west edge
+below the fabric FIFO, and the PHY pins on the east edge between the PHY row
+and the bitmap group.
+
+Clock trees
+-----------
+
+Each clock has its own tree from its port. clk_core is brought from its north
+pin to the die centre and built as a balanced tree from there, with an
+insertion delay of at most 350 ps at SS. Skew within each domain is at most
+80 ps, counted over register and macro clock pins. SRAM clock pins hang on the
+register tree, not on a tree of their own, so a macro's input registers and
+its clock pin see the same insertion. The two-clock macros have their write
+and read clock pins side by side, each on its own domain's tree, and each
+pin's hold checks are met by keeping the port's registers next to the macro.
+The clk_noc tree has a branch in the corridor for the pass-through stages.
+
+Clock wires are estimated on M5 and M6, and trunks are routed with a
+double-width, double-space rule. No clock tree has been built yet.
+
+Power grid and IR drop
+----------------------
+
+The grid has followpins on M1 and M2, straps on M5 and M6 over the core and
+the macros (macro supply pins are on M4), M7 straps where the vias between M6
+and M8 land, and wide straps on M8 and M9. The block's supply pins
+are the M9 straps. For the IR analysis each SoC connection is a 16 um bump
+footprint, at a 50 um pitch for each rail, and the supply is fed at the points
+on the M9 straps under each footprint. Depending on where the SoC's bump grid
+falls, the 271 x 181 um core lies under 5 x 3 to 6 x 4 footprints of each
+rail.
+
+==========================  =====  ====  ==========
+Power                       Count  mW    Total (mW)
+==========================  =====  ====  ==========
+single-port SRAM            13     3     39
+two-clock SRAM              8      2     16
+macros                      21           55
+logic (estimate)                         25
+block (estimate)                         80
+==========================  =====  ====  ==========
+
+Over the 48,860 um2 core the macros draw 1.13 W/mm2 and the block 1.64 W/mm2,
+about 114 mA on each rail at 0.7 V. The small macros are much denser over
+their own footprints: 8.5 W/mm2 for a PHY FIFO, 8.3 for the station table, 7.1
+for a fabric FIFO and 4.3 for a TID state macro. The static drop on each rail
+must stay within 3% (21 mV at 0.7 V).
+
+The grid starts with M7, M8 and M9 straps at a 10.8 um pitch, those on M8 and
+M9 1.6 um wide. The drop is run on the floorplan with estimated power before
+the outline is frozen, and the M8 and M9 strap width and pitch are set from
+that run. The early IR run has not been made yet, so the strap sizes are
+provisional and no drop figure exists.
+
+Timing budget of clk_core at SS
+-------------------------------
+
+==================================================================  ====
+Item                                                                ps
+==================================================================  ====
+period                                                              941
+setup uncertainty                                                   28
+OCV, 5% on data and on the clock paths that are not shared          ~45
+(estimate)
+clock to Q and setup of the flops (estimate)                        ~90
+local skew (estimate)                                               ~30
+left for logic and wire                                             ~750
+==================================================================  ====
+
+About 750 ps is 15 to 20 levels of LVT logic with their wires for each
+stage. An SRAM output has 218 ps clock to Q in its typical
+view and 240 ps with a 10% derate for the missing slow view, so it is captured
+in a register next to the macro with no logic in between. Figures that rest on
+the typical-only SRAM views are estimates. Long paths are fixed in the RTL
+until placed timing at SS, with scan flops, clock gates, OCV and uncertainty
+in, is within 5% of the period.
+
+Port budgets
+------------
+
+External delays count from the mean clock arrival at the registers, so the
+tree's insertion delay does not come out of them, only each port register's
+offset from the mean. Every input is driven by BUFx4_ASAP7_75t_L and every
+output carries 10 fF. The internal figure is what is left inside the block
+after the external delay and the setup uncertainty.
+
+==============================  =========  ===========  ============  ========  =========
+Ports                           Clock      Input (ps)   Output (ps)   Inside,   Inside,
+                                                                      in (ps)   out (ps)
+==============================  =========  ===========  ============  ========  =========
+``axi_``                        clk_noc    600          560           612.5     652.5
+``rxdma_in_``, ``rxdma_out_``   clk_noc    550          550           662.5     662.5
+``ba_``, ``txop_``              clk_core   330          330           582.9     582.9
+``phy6_``                       clk_phy6   781.25       781.25        734.4     734.4
+``phy5_``                       clk_phy5   1,562.5      1,562.5       1,468.8   1,468.8
+``phy2_``                       clk_phy2   3,125        3,125         2,937.5   2,937.5
+``apb_``, ``irq``               clk_apb    2,200        2,200         2,650     2,650
+scan and test ports, and every  clk_test   2,500        2,500         2,350     2,350
+port in shift
+==============================  =========  ===========  ============  ========  =========
+
+The PHY, scan and shift budgets are 50% of the period each way.
