@@ -1,0 +1,70 @@
+# platform and libraries
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64}
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+
+set corner_libs {}
+foreach {corner process} {slow SS fast FF} {
+  set libs {}
+  foreach vt {LVT SLVT} {
+    lappend libs $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+    lappend libs $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    lappend libs $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+    lappend libs $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+    lappend libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  }
+  # the macros have typical views only, which serve both corners under the SDC's macro derate
+  foreach macro $macro_masters { lappend libs $platform_dir/lib/NLDM/$macro.lib }
+  dict set corner_libs $corner $libs
+}
+
+# the platform bars its weakest cells for congestion, and registers stay LVT
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL*_ASAP7* ICG*_ASAP7_75t_SL
+  DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DLL*_ASAP7_75t_SL}
+
+proc read_libraries {} {
+  global tech_lef cell_lefs macro_masters platform_dir corner_libs
+  read_lef $tech_lef
+  foreach lef $cell_lefs { read_lef $lef }
+  foreach macro $macro_masters { read_lef $platform_dir/lef/$macro.lef }
+  define_corners {*}[dict keys $corner_libs]
+  dict for {corner libs} $corner_libs {
+    foreach lib $libs { read_liberty -corner $corner $lib }
+  }
+}
+
+# floorplan
+set start_utilization 0.54
+set aspect_ratio 1.5
+set core_margin 1.08
+# width and height of the core in um once the outline is frozen; empty while it follows synthesis
+set frozen_core {}
+set macro_halo 2.0
+set edge_clearance 15.0
+set pin_channel 14.0
+set phy_channel 10.28
+set corridor_width 25.0
+set tap_distance 25.0
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+
+# power grid
+set strap_pitch 5.4
+set top_strap_pitch 10.8
+
+# placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.62
+set max_utilization 0.72
+
+# scan
+set scan_chains 16
+set scan_domain_order {clk_phy2 clk_phy5 clk_phy6 clk_apb clk_noc clk_core}
+set lockup_cell DLLx1_ASAP7_75t_L

@@ -1,0 +1,98 @@
+include = "signoff/txagg.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/txagg.v"
+def = "build/final/txagg.def"
+gds = "build/final/txagg.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# macros of the kit, with the project's models of their pins
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops become scan flops after the floorplan and are stitched into chains after the first global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches, clocked by the domain before, wherever a scan chain changes clock domain"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_noc_n", "rst_phy6_n", "rst_phy5_n", "rst_phy2_n", "rst_apb_n"]
+modes = ["func"]
+reason = "every reset port is asserted at any time and released through a two-flop synchronizer in each domain that it reaches"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_noc_n", "rst_phy6_n", "rst_phy5_n", "rst_phy2_n", "rst_apb_n"]
+modes = ["shift"]
+reason = "in shift mode test_mode bypasses the reset synchronizers, and the tester holds every reset released"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "held low in functional mode and high while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*.wr_gray_q", "*.rd_gray_q"]
+reason = "Gray-coded pointers of the fabric FIFO, the PHY FIFOs and the flop FIFOs between clk_core and clk_noc"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_*.sync_q"]
+reason = "the synchronized reset of one side of a FIFO, seen by the other side so that both pointers clear together"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_apb.req_q", "u_regs.u_core.ack_q", "u_regs.u_core.irq*"]
+reason = "request and acknowledge of the register handshake between clk_apb and clk_core, and the interrupt level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*.mem*", "*.side_mem*"]
+reason = "FIFO words, read only at entries that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_apb.*", "u_regs.u_core.*"]
+reason = "register and table words held steady between request and acknowledge of the handshake"
+
+# supply feeds: a 16 um bump footprint on each rail every 50 um, fed at the M9 straps under it
+[power]
+mode = "func"
