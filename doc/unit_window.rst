@@ -32,6 +32,56 @@ most 1,024, every sequence number of ``[start, next)`` has a bit of its own.
 Each bank's read data is captured in a register of its own next to the macro,
 with no logic in front of it.
 
+Ports
+-----
+
+==================  =====  ===  ==============================================
+Port                Width  Dir  Meaning
+==================  =====  ===  ==============================================
+clk                 1      in   clk_core
+rst_n               1      in   synchronous reset
+win_req_valid       1      in   read a session's window
+win_req_session     6      in
+win_rsp_valid       1      out  one cycle
+win_rsp_start       12     out  window start
+win_rsp_next        12     out  next sequence number
+win_rsp_size        11     out  window size, 64 to 1,024
+retx_req_valid      1      in   find the next unretired SN
+retx_req_session    6      in
+retx_req_from       12     in   search from this SN
+retx_rsp_valid      1      out  one cycle
+retx_rsp_found      1      out  an unretired SN lies in ``[from, next)``
+retx_rsp_sn         12     out  the first such SN
+commit_valid        1      in   the walk's result
+commit_session      6      in
+commit_next         12     in   new next SN
+ba_valid            1      in   block-ack beat
+ba_ready            1      out
+ba_data             64     in   header or bitmap beat
+ba_last             1      in   last beat of a result
+abort_valid         1      in   the session's PPDU ended aborted or was lost
+abort_session       6      in
+cq_valid            1      out  completion entry
+cq_ready            1      in
+cq_entry            32     out  CQ_DATA format, bit 31 set
+table_valid         1      in   held until the acknowledge
+table_write         1      in
+table_select        2      in   3 selects SESSION
+table_index         6      in   session, bits 5:0 of the table bus index
+table_wdata         16     in   bits 15:0 of the table bus write data
+table_ack_window    1      out  one cycle
+table_rdata_window  128    out  SESSION read data, valid with the acknowledge
+session_active      64     out
+session_pending     64     out
+session_unacked     64     out
+session_next        768    out  twelve bits a session
+event_stale         1      out  one cycle for each result dropped as stale
+==================  =====  ===  ==============================================
+
+The request ports have no ready. The packer has at most one window or
+retransmission request open, and commits only after its last response, so the
+one-entry registers that take them cannot overflow.
+
 Operation engine
 ----------------
 
@@ -43,17 +93,18 @@ operation at a time, in this order of priority:
 3. a SESSION table access,
 4. a block-ack result.
 
-The commit, the packer request and the result header each wait in a
-one-entry register. The packer has at most one request open, and it commits
-only after its last response, so neither register can overflow. An operation
-ends with its last bitmap write and its session update before the next one
-starts, so two operations never overlap in the SRAMs and need no bypass.
+An operation ends with its last bitmap write before the next one starts, so
+two operations never overlap in the SRAMs and need no bypass. A window
+request made after a commit is therefore answered with the committed next
+sequence number, even when the commit still waited for the engine.
 
 A commit sets the pending flag when it is accepted, not when the engine
 reaches it, so that the scheduler sees the session as busy at once. An abort
-from the stream clears the flag directly and does not use the engine.
+from the stream clears the flag directly. Both outrank the engine, and a
+commit outranks an abort or a clear of the same session in one cycle, since it
+belongs to a newer PPDU.
 
-An operation passes through these states:
+An operation passes through these states, one cycle each unless stated:
 
 ==========  ==============================================================
 State       Work
@@ -63,12 +114,19 @@ PLAN        the bounds of the walk are computed, a result is checked
 READ        a bank read is issued for the word of the current granule
 WAIT        the read data is captured next to the bank
 FILL        the captured word is copied into the work register
-LANE        one 64-bit granule of the work register is updated
+LANE        one 64-bit granule of the work register is updated, and the
+            cycle repeats while the granule waits for its result chunk or
+            for the run encoder
 WRITE       the work register is written back to the bank
-DRAIN       the remaining beats of a result are taken and dropped
-FINISH      the session fields are written, a response is given
+DRAIN       the remaining beats of a result are taken and dropped, and the
+            run encoder is given time to finish
 CLEAR       all four banks are written with zeros (session opened)
+FINISH      the pending flag is cleared, a response is given
 ==========  ==============================================================
+
+The session fields are written in the cycle after FINISH from a register, to
+keep the fan-out to the 64 sessions off the FINISH logic. The next operation
+reads them no earlier than two cycles after FINISH.
 
 The walk steps through the aligned 64-bit granules that hold the range of the
 operation, from the lowest sequence number upwards. A word is read once, its
@@ -89,28 +147,45 @@ block-ack result    [start, next)          clear failed and acknowledged
 ==================  =====================  ================================
 
 A window request needs no walk and is answered in FINISH. A retransmission
-request whose ``from`` lies outside ``[start, next]`` is answered as not found.
+request whose ``from`` lies outside ``[start, next)`` is answered as not
+found. Without waits an operation takes 4 cycles without a walk, and 4 cycles
+plus 4 for each word and 1 for each granule with one. A result of a full
+window of 1,024 therefore takes about 41 cycles and its beats, which are
+taken one every two cycles, besides the time of the run encoder.
 
 Block-ack results
 -----------------
 
 The header waits in the beat register. With it the engine keeps one flag,
 taken from the session's pending flag when the header is accepted, and
-cleared by a commit or an abort of that session that is accepted later. The
-result is applied only when this flag and the pending flag are both still set
-in PLAN. A result that arrives before the commit of a new PPDU is therefore
-dropped even when the engine serves the commit first, and a result for a PPDU
-that has since been aborted is dropped too. At FINISH the pending flag is
-cleared only when no commit of the session arrived during the operation.
+cleared by a commit or an abort of that session that is accepted later or in
+the same cycle. The result is applied only when this flag and the pending
+flag (read in LOAD) are both still set. A result that arrives before the
+commit of a new PPDU is therefore dropped even though the engine serves the
+commit first. A result whose PPDU is aborted while the header waits is
+dropped too; the interface allows either order, and the MPDUs stay
+unretired for retransmission. At FINISH the pending flag is cleared only when
+the flag is still set, so that a commit of the same session during the
+operation keeps its pending flag.
+
+A result that lies wholly behind the window (d of 2,048 or more, b not less
+than the bitmap length) is dropped and counted, and it still clears the
+pending flag, as a no-block-ack does. Otherwise a session whose only awaited
+result is such a stale one stays pending for ever: no walk can start and no
+other result is coming (see the models below).
 
 Bitmap beats are taken one every two cycles, into the same register. Each
 beat is rotated left by SSN[5:0] as it is taken. The bits that wrap around are
 kept as the carry for the next granule, so the engine sees the result as
 granule-aligned chunks, the chunk of granule ``SSN/64 + j`` holding the upper
-part of beat j and the carry of beat j - 1. The walk takes chunks in step with
-its granules, drops chunks that lie behind the window start, and treats
+part of beat j and the carry of beat j - 1. PLAN sets the index of the chunk
+that the first granule of the walk needs, ``(start/64 - SSN/64)`` behind the
+window and its negative ahead of it, both from the 12-bit sequence numbers,
+so that no comparison modulo 4,096 is needed in the walk. The walk takes chunks
+in step with its granules, drops chunks before the one it needs, and treats
 granules past the bitmap as zeros. When the walk is over, the remaining beats
-are drained up to ``ba_last``.
+are drained up to ``ba_last``. ``ba_ready`` stays low in LOAD and PLAN, so
+every bitmap beat arrives after the result has been checked.
 
 In LANE, with t the granule of the work register and r the range mask:
 
@@ -127,14 +202,15 @@ Completion entries
 
 The failed and acknowledged masks of a granule go to the run encoder, which
 writes one completion entry a cycle. The failed mask is encoded before the
-acknowledged one. A run that reaches bit 63 stays open into the next granule,
-and it is closed at the end of the walk. The walk waits while the encoder is
-busy, and the encoder waits while its output register is full and
-``cq_ready`` is low.
+acknowledged one, because every failure precedes every acknowledgement. A run
+that reaches bit 63 stays open into the next granule, and it is closed at
+the end of the walk. A sequence number retired earlier breaks a run, so no
+entry covers it twice. The walk waits while the encoder is busy, and the
+encoder waits while its output register is full and ``cq_ready`` is low.
 
 ``ba_ready`` is low in reset, while the beat register is full, while
-``cq_ready`` is low, and while a result is in the engine and all its beats
-have been taken.
+``cq_ready`` is low, in LOAD and PLAN of a result, and once all beats of the
+result in the engine have been taken.
 
 Table access
 ------------
@@ -145,4 +221,122 @@ the size code and active, and clears the session's 1,024 bits in one write of
 all four banks. A write with active 0 clears only active. A read returns the
 fields of ``interface.rst``. Bits 15:4 of a read return the window start,
 because the written start sequence number is not kept once the window has
-moved.
+moved. After its acknowledge the engine takes no new table access until
+``table_valid`` has been low.
+
+Size and timing
+---------------
+
+Synthesis at the slow corner gives about 15,000 cells, 3,920 of them
+registers, and meets the 941 ps period by its estimate of the layout. The
+registers are the session fields (1,920 with their reset), the four capture
+registers (1,024), the work word (256), the carry, beat and run masks (320)
+and the operation. About 3,000 of the cells are the inverters that the
+flow's flip-flops without a true output need, one for each register. The
+remainder is mostly the write enables of the session fields, the 64-way read
+multiplexer and the work word's multiplexers. The planned 7,000 cells cannot
+hold with the session state and the capture registers in flip-flops, which
+alone need 2,944 registers.
+
+Models
+------
+
+The block-ack rules and the engine are model-checked in Murphi before the
+RTL, at the smallest size at which requests collide. ``scripts/run_models.sh``
+builds both models with rumur, compiles the verifiers with two threads and
+fails unless each verifies.
+
+==================  ========================  ==========================
+Item                ba_protocol.m             window_pipeline.m
+==================  ========================  ==========================
+Sequence numbers    modulo 16 (4,096)         modulo 16
+Half space          8 (2,048)                 8
+Window              4, storage 4 (1,024)      up to 6, storage 8 (1,024)
+Result bitmap       4 or 8 bits               2 or 4 bits in beats of 2
+MPDUs in a PPDU     1 to 3 (256)              commits of 1 or 2
+Sessions            1                         1
+States              7,337,035                 13,805,540
+Run time            183 to 199 s              216 to 251 s
+==================  ========================  ==========================
+
+``ba_protocol.m`` models the messages of one session: the transmit window
+with its bitmap, PPDUs whose MPDUs reach the recipient in order or are lost,
+the recipient's scoreboard of two sequence numbers (its start is the SSN of
+its results and normally lags the window start), block-ack results of either
+length and no-block-acks, aborts, and a channel of two results that may be
+duplicated and delivered late. Any MPDU that the recipient takes for an old
+one although it is sent for the first time is an error. It checks that an
+MPDU is retired exactly once and only from the window, that an acknowledged
+MPDU was received, that the window start only moves forward and never past
+next, that no outstanding MPDU leaves the window unretired, and, as liveness,
+that the pending flag can always clear and the window can always drain.
+
+``window_pipeline.m`` models the engine of the RTL cycle by cycle for one
+session: the two banks with their read data, capture registers and work
+word, the beat register with rotation and carry, the run encoder with its
+output register, the pending flag and the header flag, with a packer that
+reads the window, searches and commits, a MAC that offers a header
+whenever no result is in the engine, with the SSN at, ahead of and behind
+the window start, aborts at any time, and ``cq_ready`` low in any cycle in which an entry waits. A reference
+beside it applies the interface's rules. It checks the bitmap, window start
+and next sequence number after each operation, that each completion entry is
+a whole run of one outcome, the answers to window and retransmission
+requests, that a result is applied exactly when its session was pending on
+arrival and no commit or abort came after it, that an older result never
+clears the pending flag of a newer commit, and that the engine waits only for
+beats that the MAC still owes.
+
+What the models leave out:
+
+* ``ba_protocol.m``: more than one session, a second PPDU queued while the
+  first is on the air, reordering inside a PPDU, and results older than 4
+  newer sequence numbers (1,024 at full size), which are assumed never to be
+  delivered.
+* ``window_pipeline.m``: more than one session, table accesses, windows of
+  the full storage size (the first and last granule in one lane; covered by
+  the testbench with 1,024), bitmaps longer than 4 bits, SSNs other than at,
+  ahead by 1 and 7, and behind by 1 and 8, retransmission searches other than
+  from the window start and from next, searches made after the commit (the
+  packer makes them to find its retransmissions again), a packer that waits
+  between its requests, and gaps between the beats of a result. Without these the state
+  space exceeded 30 million states and five minutes.
+
+What the models found, and what was decided:
+
+* A duplicate result that arrives while a later PPDU of the session is
+  pending is applied and clears the pending flag early, and the later real
+  result is then dropped as stale. The interface's rules cannot tell the two
+  apart, so this is kept. The retirements stay correct, and the MPDUs of the
+  later PPDU are retransmitted.
+* A result dropped as lying wholly behind the window left the pending flag
+  set. When it was the only result of the PPDU, the session could never be
+  scheduled again. It now clears the pending flag (above).
+* A result replayed after more sequence numbers than half the space minus the
+  window is read against the next lap: it can acknowledge a new MPDU with the
+  same sequence number that was never received. The interface depends on
+  results being delivered before 1,024 newer sequence numbers are assigned.
+* MPDUs of a PPDU delivered out of order made the recipient take a first
+  transmission for an old one. The model delivers them in order, as the air
+  does.
+* A result header accepted in the same cycle as a commit of its session, or
+  before it, was applied against the commit's pending flag, with the window
+  read before the commit. The header flag above was added for it.
+
+Each model was run once with a deliberately broken rule, which it caught:
+
+==================  =============================================  ==============
+Model               Broken rule                                    Caught after
+==================  =============================================  ==============
+ba_protocol.m       a result behind the window applied from        1,948 states,
+                    offset 0, its bits cleared by storage slot     "acknowledged
+                    whatever window the SN lies in                 but not
+                                                                   received"
+window_pipeline.m   the header flag set on every header and never  196 states,
+                    cleared, so a result is applied when the       "result applied
+                    session is pending in LOAD                     against the
+                                                                   order of
+                                                                   arrival"
+==================  =============================================  ==============
+
+The test cases taken from these runs are listed in
+``tests/cases/murphi_cases.rst``.

@@ -1,0 +1,165 @@
+Staging and framing stream
+==========================
+
+Payload words are written by the fetcher into staging, ``txagg_staging``, and
+read by the framing stream, ``txagg_frame``, which builds every word that the
+PHY FIFOs receive: the header word, the delimiters, the payload with its
+sequence number, the FCS, the pad bytes and the EOF padding. The stream writes
+one 16-byte word in every cycle in which some radio has a word ready and a
+credit for its FIFO, whatever the MPDU lengths. Both units run on clk_core.
+
+Staging
+-------
+
+Staging holds 1,024 words in four 256 x 128 single-port banks, and the bank
+of a word is its address modulo 4. Radio 2 owns words 0 to 511, radio 1 words
+512 to 767 and radio 0 words 768 to 1,023, each region a ring.
+
+The stream presents up to two reads in a cycle, always to different banks.
+Each bank's read data is captured in a register next to the macro with no
+logic in front of it, and ``rd_data`` leaves through a 4-to-1 multiplexer on
+those registers, two cycles after the request.
+
+Reads take the banks first. A fetch write is taken into a two-entry buffer and
+reaches its bank in the first cycle in which no read holds that bank, in the
+order of arrival. ``stage_wr_ready`` is low while both entries are full. When a
+word reaches its bank, ``written`` pulses for the radio that owns the address
+one cycle later. The stream counts a word as readable only from that pulse,
+because the fetcher's ``staged`` pulse can come before the write while reads
+hold the bank.
+
+=================  =====  ===  ================================================
+Port               Width  Dir  Meaning
+=================  =====  ===  ================================================
+clk, rst_n         1      in   clk_core and the synchronized core reset
+stage_wr_valid     1      in   one payload word from the fetcher
+stage_wr_ready     1      out  the write buffer has room
+stage_wr_addr      10     in   staging word address
+stage_wr_data      128    in   payload word
+written            3      out  a word of radio r reached its bank
+rd_valid           2      in   read requests, to different banks
+rd_addr            20     in   two word addresses
+rd_data            256    out  the words read, two cycles after the request
+=================  =====  ===  ================================================
+
+Radio contexts
+--------------
+
+The stream keeps one context for each radio. It holds the PPDU header until
+its word is sent, the words left in the PSDU, the descriptor of the next MPDU,
+the position in the current subframe, the read pointer and the count of
+readable words of the region, the count of MPDU ends seen and a queue of the
+ends that carried an error, and the words in flight to the FIFO.
+
+A radio is eligible when the words that its next output word needs are
+readable, the descriptor that it needs has arrived, the end of the MPDU whose
+FCS it completes has been seen, and its words in flight are fewer than
+``fifo_free``, which is registered on entry. A word stays in flight from its
+grant until the cycle after its FIFO write. A round robin grants one eligible
+radio in each cycle. ``event_demand`` pulses for every cycle in which any
+radio is eligible, and ``event_word`` for every word written, so the two
+counts are equal whenever the stream never stalls. What the next word needs
+is worked out when the context moves on and kept in flags beside the
+position, and so are the comparisons of the readable count, so the grant
+starts from flip-flops.
+
+The stream has the ports of the plan, except that it counts readable words
+from ``written`` instead of the fetcher's ``staged``, and ``release[r]`` is
+named ``release_words`` because ``release`` is a keyword.
+
+The contexts take their descriptors from ``info_data`` into a one-entry
+register. A descriptor is needed at most once in two output words, because a
+subframe is at least 32 bytes, and the register refills in two cycles.
+
+Output words
+------------
+
+A subframe starts on a 4-byte boundary, so payload byte i of an MPDU lands in
+lane (s + i) mod 16 of its output word, where s is the lane after its
+delimiter (0, 4, 8 or 12). Lanes s to 15 of an output word take the low bytes
+of the next staging word, and lanes 0 to s - 1 take the high bytes of the word
+read before, which the stream keeps for each radio (the residue, 12 bytes at
+most).
+A subframe of at least 32 bytes means that an output word holds parts of at
+most two subframes. The second one starts at lane 4, 8 or 12, and its payload
+takes 8, 4 or 0 bytes of its first staging word.
+
+==============  ===============================================  ==========
+Word            Contents                                         Reads
+==============  ===============================================  ==========
+header          ``ppdu_header``                                  none
+start           delimiter, payload from lane 4                   1
+payload         16 payload bytes                                 1
+end             last payload bytes, FCS, pad, then the next      0 to 2
+                delimiter and payload, or EOF padding
+FCS tail        rest of the FCS, pad, then the next delimiter    0 or 1
+                and 8 payload bytes, or EOF padding
+fill            EOF padding delimiters                           none
+==============  ===============================================  ==========
+
+The end word reads the MPDU's last staging word only when more than s payload
+bytes are left, since the residue holds s of them. With two reads in one cycle every output word is made in
+one cycle, so 52-byte MPDUs give 375 words for 100 subframes in 375 cycles.
+
+The delimiter's CRC8 is computed from its definition. The EOF padding
+delimiter is 01 00 79 4E (bytes 0 to 3), and a zero-length MPDU delimiter
+would be 00 00 14 4E.
+
+CRC32
+-----
+
+Each output word folds its payload bytes into the CRC of their MPDU. Because
+the CRC is linear, the data term of the payload bytes is computed one stage
+ahead from the bytes right-justified in a 16-byte word, since leading zero
+bytes leave a zero state unchanged. The loop that remains holds the state
+advances for 1 to 16 bytes, a one-hot select among them and the identity,
+and the XOR with the registered data term. The state of the radio in the
+fold stage sits in a working register, which is reloaded from the radio's
+saved state when the next word belongs to another radio, so that the radio
+select stays outside the loop.
+
+The second MPDU in an end or FCS tail word is folded from the initial value
+in the same cycle. Its 4 or 8 bytes need no state, so its term, together with
+the advance of the initial value, is complete a stage ahead and is loaded
+into the radio's state when the first MPDU's FCS is taken. A start word folds
+from the initial value in the same way. When an MPDU's last word had an
+error, its data term is inverted, so the FCS goes out inverted.
+
+Pipeline
+--------
+
+=====  ===================================================================
+Stage  Work
+=====  ===================================================================
+P      contexts plan the next word of each radio, the round robin grants one
+0      read addresses leave a register into the banks (``rd_valid``)
+1      bank data is captured next to the macros
+2      bank select, sequence number into payload bytes 22 and 23, payload
+       placed into output lanes with the residue
+3      delimiters, pad and EOF padding, right-justify, CRC data terms
+4      CRC fold, one state for each radio
+5      FCS placed into its lanes, ``fifo_write`` to the FIFO's write port
+=====  ===================================================================
+
+A word granted in cycle t is read in cycle t + 1 and reaches ``fifo_write`` in
+cycle t + 6, five cycles after its read. High bytes held in the residue leave
+with the radio's next word.
+
+Errors and resets
+-----------------
+
+A descriptor with ``desc_error`` ends the MPDUs of the PPDU. The words left up
+to the announced PSDU length are filled with EOF padding delimiters, from the
+lane where the failed subframe would have begun, and the PPDU ends normally.
+
+A PHY reset flushes the radio's context, and a noc reset flushes every
+radio's staging state, because the fetcher returns its pointers to the region
+base in both. A PPDU that is in progress or waiting for its header word during
+a noc reset ends at the first word that misses its data, also after the reset
+has ended, and that word is EOF padding with ``fifo_last`` and ``fifo_abort``.
+Words of a radio in PHY reset are not written. Each PPDU that ends aborted or is lost
+to a PHY reset, started or still waiting for its header word, gives one
+``abort_valid`` with its session and one ``event_abort``.
+
+The queue of errored ends holds four entries for each radio. A fifth errored
+MPDU staged before the stream reaches the first would be sent with a good FCS.
