@@ -29,7 +29,9 @@ every clock running. A reset must be held low for at least 50 ns so that every
 domain that it reaches sees it. Both edges of every reset are synchronized into
 each domain that uses it, so a reset takes effect two to three cycles of that
 domain's clock after it is asserted, and the logic and the port handshakes of
-that domain change at the same clock edge.
+that domain change at the same clock edge. No transfer completes on a port
+from the fourth rising edge of its clock after its reset falls until the
+second rising edge after the reset rises.
 
 The radios are numbered 0 (2.4 GHz, ``phy2_``), 1 (5 GHz, ``phy5_``) and 2
 (6 GHz, ``phy6_``).
@@ -214,7 +216,8 @@ A TID is a candidate for a TXOP when all of the following hold:
 Among the candidates the one with the largest deficit wins, and ties go to the
 lowest TID index (station x 8 + TID). When a pass ends, every candidate that
 did not win adds its station's quantum (STATION word 1) to its deficit, which
-saturates at 32,767. The winner's deficit falls by its PSDU length divided by
+saturates at 32,767. This holds for every pass that has a winner, also when
+the winner is then excluded and the scheduler passes again. The winner's deficit falls by its PSDU length divided by
 64, and saturates at -32,768.
 
 Admission
@@ -237,8 +240,9 @@ following hold after adding its subframe:
 
 The walk stops at the first MPDU that fails a test. When the first MPDU of the
 walk fails, the TID is excluded for this TXOP, and the scheduler passes again
-without it. When that MPDU's subframe alone is longer than the station's byte
-limit, or than the budget of the longest airtime (65,535 us), the TID is
+without it. When that MPDU alone, as a PSDU rounded up to 16 bytes, is longer than the
+station's byte limit or than the budget of the longest airtime (65,535 us),
+the TID is
 flagged as unfittable: the status bit UNFIT is set, UNFIT_TID names it, and it
 stays excluded until software writes its TID_STATE entry or its station's
 STATION entry. When no candidate is left, the PPDU is a header word with an
@@ -246,7 +250,14 @@ MPDU count of zero.
 
 A descriptor that returns an error response during the walk stops the walk
 before that MPDU (status bit DESC_ERROR). When the error hits the first
-descriptor, the TID is excluded for this TXOP.
+descriptor, the TID is excluded for this TXOP. Descriptors that the walk reads
+ahead but never examines report no error. A walk cut by a clk_noc reset ends
+before the first MPDU whose descriptor has not arrived; its PPDU then follows
+the rules for a clk_noc reset.
+
+A table write, or a block-ack result, is seen by every TXOP start accepted
+more than 2 x 512 / SCHED_CANDIDATES + 16 clk_core cycles after the write
+completes or the result's last beat is accepted.
 
 PPDU on a PHY port
 ~~~~~~~~~~~~~~~~~~
@@ -302,7 +313,13 @@ MPDU's FCS is sent inverted, so that the receiver discards it (status bit
 PAYLOAD_ERROR). When the re-read of a descriptor returns an error, that MPDU
 and the remaining MPDUs of the PPDU are not sent. The PPDU is filled to its
 announced length with EOF padding delimiters and ends normally; its MPDU count
-then exceeds the MPDUs sent (status bit DESC_ERROR). The MPDUs not sent stay
+then exceeds the MPDUs sent (status bit DESC_ERROR). An errored payload beat
+carries its data as returned, and the FCS sent is the inverse of the CRC32 of
+the bytes sent.
+
+When the subframes end on a 16-byte boundary, no EOF padding follows. In a
+header with an MPDU count of zero, the station and TID fields carry no
+meaning. The MPDUs not sent stay
 unacknowledged and are retransmitted by a later PPDU.
 
 Block-ack results
@@ -340,20 +357,24 @@ BA_STALE_COUNT. Otherwise, with ``d = (SSN - window start) mod 4096``:
   acknowledged.
 * d of 2,048 or more: the result begins behind the window start by
   ``b = 4096 - d``. When b is at least the bitmap length, the whole bitmap lies
-  behind the window, and the result is dropped as stale and counted. Otherwise
+  behind the window, and the result is dropped as stale and counted, and the
+  pending flag is still cleared. Otherwise
   its bits from b onwards are applied as above, and nothing is retired as
   failed.
 
 After a result is applied the window start moves to the oldest sequence number
 that is still unacknowledged, or to the next sequence number when none is.
 Each retirement of a run of consecutive sequence numbers with one outcome
-writes one completion queue entry.
+writes one completion queue entry; a run that wraps from 4,095 to 0 is one
+entry. A result writes its failed run first, then its acknowledged runs in
+sequence-number order.
 
 Registers
 ---------
 
-Registers are 32 bits wide. A reserved bit reads 0 and ignores writes. An
-access to an address not listed completes with PSLVERR. Registers marked
+Registers are 32 bits wide. A reserved bit reads 0 and ignores writes. A write
+to a read-only register is ignored and completes without error. An access to
+an address not listed completes with PSLVERR. Registers marked
 core live in clk_core: an access to them takes a handshake into clk_core and
 completes a few clk_apb cycles later, and while the core is in reset it
 completes at once with PSLVERR and no effect. The others complete in the
@@ -482,7 +503,9 @@ core       Clears the scheduler's summary and exclusions, every session and
            that has ``PFX_last`` and ``PFX_abort`` high (and waits for
            ``PFX_ready`` as usual).
            Tables in SRAM keep their contents; software rewrites TID_STATE
-           entries and reopens sessions after CORE_RESET.
+           entries and STATION entries and reopens sessions after
+           CORE_RESET. A block-ack result cut by the reset is lost; the
+           beats after the reset are taken as a new result.
 noc        Resets the AXI manager and the pass-through pipeline, together with
            the fabric. The core sees it as an abort of every walk and PPDU that
            waits for AXI data: each such PPDU ends aborted, its session's
@@ -490,11 +513,18 @@ noc        Resets the AXI manager and the pass-through pipeline, together with
 phyN       Resets the radio's PHY port and the core side of its PHY FIFO. The
            core flushes the radio's stream context and staging region, stops
            issuing its fetches, and discards the beats of its bursts still
-           outstanding. Its PPDU in progress is lost, and its session's pending
-           flag is cleared. TXOP starts for the radio are discarded and counted
-           until the reset ends.
+           outstanding. Its PPDU in progress and the PPDUs admitted for the
+           radio but not yet started are lost, and their sessions' pending
+           flags are cleared; PPDU_ABORT is not set. TXOP starts for the radio
+           are discarded and counted until the reset ends.
 apb        Resets the APB slave, TABLE_SELECT and TABLE_DATA. A core access in
            progress is abandoned without effect on the tables.
 =========  ====================================================================
 
-After any reset ends, the first access on every port is served normally.
+After any reset ends, an access on any port in the first cycle waits for the
+port's ready and is then served normally, with two exceptions caused by the
+synchronization: an APB access to a core register within ten clk_apb cycles
+after ``rst_core_n`` rises may still complete with PSLVERR, and a TXOP start
+for a radio within ten clk_core cycles after that radio's reset rises may
+still be discarded and counted. PPDU_ABORT is set for every PPDU that ends
+with ``PFX_abort``.

@@ -1,0 +1,202 @@
+Melanite-TXAGG testbench
+========================
+
+The testbench ``txagg_tb`` surrounds ``txagg`` with models of its neighbours
+and checks what the block does at its ports against ``interface.rst`` alone.
+Every byte that leaves a PHY port is compared with the reference model
+``model/txagg_ref_pkg.sv``, which computes from the queues, descriptors,
+payload, rates, windows and block-ack results what the block must send: the
+scheduler's choice, the admission walk, the PPDU header word, the delimiters
+with their CRC8, the sequence numbers written into the MAC headers, the FCS,
+the pads and the EOF padding. The same model predicts the completion queue,
+the counters, ERROR_INFO, UNFIT_TID and the status bits.
+
+Structure
+---------
+
+=========================  ===================================================
+File                       Contents
+=========================  ===================================================
+tb/txagg_tb.sv             top: clocks, resets, the block and the bench parts
+tb/txagg_tb_test.sv        the runs, table and register helpers, traffic
+tb/txagg_tb_pkg.sv         shared state: expected and finished PPDUs, driver
+                           queues, settings, error count, random numbers
+tb/txagg_axi_memory.sv     AXI4 memory on clk_noc
+tb/txagg_apb_master.sv     APB master on clk_apb
+tb/txagg_ba_master.sv      block-ack results, acting as the receive MAC
+tb/txagg_txop_master.sv    TXOP starts
+tb/txagg_phy_sink.sv       one PHY port: ready patterns and the byte compare
+tb/txagg_rxdma_check.sv    receive DMA pass-through, driven and compared
+tb/txagg_reset_window.sv   the cycles in which a domain is surely in reset
+model/txagg_ref_pkg.sv     host memory, injected errors and the reference model
+tb/files.f                 the bench's sources in compile order
+=========================  ===================================================
+
+The RTL, the SRAM models in ``tb/macros`` and the clock-gate model in
+``tb/cells`` go ahead of ``tb/files.f``. The bench is built with
+``verilator --binary --timing`` and a timescale of 1ns/1ps, and runs as
+well in the simulator (``tools/`` gives its command). It uses no DPI, writes
+no file, overrides no parameter and does not reach inside ``dut``.
+
+Host memory is a sparse array of 16-byte words. Each TID has its ring at
+``0x80_0000_0000 + TID x 64 KB``. Payloads are laid out from
+``0xA0_0000_0000`` with random gaps, and about one in seven starts just below
+a 4 KB boundary so that its bursts must be split. Descriptors carry random
+bits in their ignored fields and in address bits 3:0. Rings are filled before
+the tail that publishes them is written.
+
+The memory returns bursts after a latency drawn per burst, interleaves beats
+of different IDs, keeps bursts of one ID in order and inserts random gaps on
+both channels. An injected error answers the next read of one word, by the
+walk (ID 3) or by a fetch (ID 0 to 2), and is then spent.
+
+Keeping the model in step
+-------------------------
+
+The model takes each TXOP start when the test issues it, and each block-ack
+result when it is queued. This matches the block only if no result or table
+write for the same radio can reach the scheduler between the two, so the runs
+follow these rules:
+
+* a TXOP for a radio is issued only after the result of every earlier PPDU of
+  that radio has been sent and 40 clk_core cycles have passed,
+* back-to-back PPDUs on one radio alternate between TIDs: the next TXOP is
+  issued once the current PPDU has started, which sets its session's pending
+  flag, and the result of a PPDU is sent only after the next PPDU has started,
+* table writes touch only TIDs and stations that no TXOP in flight can reach.
+
+Radios never share a TID, so TXOPs of different radios may be in flight
+together. The receive MAC reports a PPDU's MPDUs that arrived with a good FCS,
+and also the MPDUs that were acknowledged before, with the window start as
+SSN and the session's window size as bitmap length. A run may drop a share of
+MPDUs at random, or name one to drop.
+
+Checks in every run
+-------------------
+
+==============================  ==============================================
+Port or state                   Check
+==============================  ==============================================
+PHY ports                       every byte against the model, beats with
+                                ``first`` only at a PPDU's start, the length,
+                                a recomputed FCS where a payload error makes
+                                it unknown, ``abort`` only with ``last`` and
+                                only in a reset case, no PPDU that no TXOP
+                                asked for, no beat while the port is in reset
+AXI                             16-byte aligned bursts of at most 16 beats
+                                that never cross 4 KB, at most 16 outstanding,
+                                ``arvalid`` and its address held until
+                                ``arready``, no address taken in a noc or core
+                                reset, ``rready`` low in a noc reset
+Receive DMA pass-through        output equal to the input two clk_noc cycles
+                                earlier, valid low in a noc reset
+TXOP and block-ack ports        no transfer during a core reset, no TXOP
+                                taken while CONTROL.ENABLE is 0
+APB                             ``pready`` low in an APB reset, no access
+                                longer than 400 clk_apb cycles
+Completion queue                drained every 250 ns, each entry against the
+                                model in order, all entries read by the end
+Run end                         no expected PPDU left, BA_STALE_COUNT,
+                                TXOP_DISCARD_COUNT and IRQ_STATUS bits 0, 1,
+                                2, 4 and 5 against the model
+==============================  ==============================================
+
+A domain is taken to be in reset from the fourth rising edge of its clock
+after the reset falls up to the second rising edge after it rises, which
+allows the two to three cycles of synchronization on both edges.
+
+Every run has a watchdog of 90 to 120 us of simulated time. A run prints
+``BENCH PASS`` as its last line when no check failed and ``BENCH FAIL``
+otherwise; only the first 20 errors are printed.
+
+Runs
+----
+
+====================  ==========================================  ==========
+Plusargs              What the run checks                         Findings
+====================  ==========================================  ==========
++test=workload        Two stations on each radio stream long      R1, R2
+                      A-MPDUs back to back (8, 5 and 4 PPDUs on   C5
+                      the 6, 5 and 2.4 GHz ports) with 3% of
+                      MPDUs lost, lengths of every remainder
+                      modulo 16 and runs of 52-byte MPDUs, and
+                      ready patterns on the 6 and 5 GHz ports.
+                      No port may idle inside a PPDU while it is
+                      ready. STREAM_WORDS must equal the words
+                      seen at the ports, and the run prints
+                      ``FIGURE stream_bytes_per_cycle`` as 16 x
+                      STREAM_WORDS / DEMAND_CYCLES.
++test=scheduling      TXOPs of each access category on one        R3, R4, R5
+                      station with TIDs of all four; an
+                      11,450-byte head over its station's limit
+                      beside a head that fits only a longer TXOP
+                      and a TID that fits (UNFIT, UNFIT_TID,
+                      exclusion for one TXOP, the flag ended by a
+                      STATION write); SN 100 to 109 with a TXOP
+                      between framing and the result and only SN
+                      107 lost; deficit order among three
+                      background TIDs with quanta 50, 150 and 400.
++test=window          Window 64 from SN 4090: admission stopped   R9, C1
+                      by the window, a bitmap across the wrap, a
+                      duplicate, a result ahead of the window, one
+                      behind it that reaches into it, one wholly
+                      behind it and a no-block-ack result. Window
+                      1,024: a duplicate of an old result while
+                      the next PPDU is pending. Murphi cases M1,
+                      M2, M3, M9, M10 and M11 of
+                      ``tests/cases/murphi_cases.rst`` at the top
+                      level, with SSN behind the start by less
+                      than, exactly and more than the bitmap
+                      length. SESSION reads and every completion
+                      entry are checked.
++test=errors          DECERR on the third descriptor of a walk    R8, C3
+                      and on the first; SLVERR on a payload word
+                      (FCS inverted, MPDU sent again); SLVERR on a
+                      descriptor re-read (PPDU filled with EOF
+                      padding to its announced length, remaining
+                      MPDUs sent again). ERROR_INFO, DESC_ERROR,
+                      PAYLOAD_ERROR and ``irq``.
++test=reset_core      rst_noc_n, rst_apb_n and rst_core_n, each   R6, R7,
++seed=5               alone, at a random phase while PPDUs wait   C2, C6
+                      on a memory of 190 to 325 ns latency:
+                      aborts, PSLVERR during the core reset, an
+                      APB table write abandoned without effect,
+                      TABLE_SELECT and TABLE_DATA cleared,
+                      CORE_RESET, a TXOP and a block-ack beat held
+                      through the core reset, and an access on
+                      every port in the first cycle after each
+                      reset. Later PPDUs prove that no beat of a
+                      burst from before the reset is used.
++test=reset_phy       rst_phy6_n, rst_phy5_n and rst_phy2_n,      R6, R7,
++seed=6               each alone, in the same traffic: the PPDU   C2, C6
+                      is lost, a TXOP for the radio during the
+                      reset is discarded and counted, the other
+                      radios are unaffected, and a TXOP in the
+                      first cycle after the reset gets its PPDU.
++test=registers       ID, reserved bits, PSLVERR on unlisted      none
++seed=7               addresses and out-of-range table commands,
+                      table writes and reads while radio 2
+                      streams, HEAD after the walk, CQ_DATA of an
+                      empty queue, CQ_NOT_EMPTY, COUNTER_CLEAR,
+                      ``irq`` from TXOP_DISCARD, and TXOP starts
+                      held back while CONTROL.ENABLE is 0.
+====================  ==========================================  ==========
+
+A run is repeated exactly from its ``+seed`` (1 when none is given); the
+bench draws from its own generator, not from ``$urandom``.
+
+Interpretations
+---------------
+
+Where the interface leaves room, the bench takes these readings:
+
+* An empty PPDU's station and TID fields are not compared.
+* A payload word that returned an error is not compared, and the FCS of its
+  MPDU must be the inverse of the CRC32 of the bytes sent.
+* A result wholly behind the window clears the pending flag, as Murphi case
+  M2 does.
+* A PPDU aborted by a reset matches the expected bytes up to its abort beat,
+  whose data is not compared. PPDU_ABORT is checked after rst_noc_n only.
+* HEAD entries are compared in bits 53:0 and only when bit 127 is set.
+* After rst_core_n the bench rewrites STATION as well as TID_STATE and
+  SESSION before it sets CONTROL.ENABLE.
