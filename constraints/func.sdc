@@ -24,7 +24,7 @@ set_clock_uncertainty -setup 150 [get_clocks clk_apb]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # functional mode
-# test_mode and scan_en are tied low by the SoC outside test, which selects the synchronized resets and stops the shift
+# test_mode and scan_en are tied low by the SoC outside test, which lets the synchronized resets act and stops the shift
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
@@ -93,9 +93,6 @@ set_output_delay {*}$outside -min 0 [get_ports {apb_prdata[*] apb_pready apb_psl
 # every reset port is asserted at any time and reaches its domains only through two-flop synchronizers, so only its wire is bounded
 set_max_delay 600 -ignore_clock_latency -from [get_ports {rst_core_n rst_noc_n rst_phy6_n rst_phy5_n rst_phy2_n rst_apb_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_noc_n rst_phy6_n rst_phy5_n rst_phy2_n rst_apb_n}] ;# hold is the synchronizer's job
-# The valid and ready outputs are gated by the synchronized resets, whose test_mode bypass passes the raw reset. With
-# test_mode low that bypass is shut, but synthesis folds it into complex gates that case analysis cannot cut.
-set_false_path -from [get_ports {rst_core_n rst_noc_n rst_phy6_n rst_phy5_n rst_phy2_n rst_apb_n}] -to [all_outputs]
 
 # crossings
 # fabric FIFO write pointer, read response side FIFO and noc reset state, into clk_core synchronizers

@@ -9,7 +9,7 @@ set_clock_uncertainty -setup 150 [get_clocks clk_test]
 set_clock_uncertainty -hold 8 [get_clocks clk_test]
 
 # shift mode
-# test_mode bypasses the reset synchronizers and opens the clock gates' test enables, and scan_en selects the scan inputs
+# test_mode holds every synchronized reset released, and scan_en selects the scan inputs
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 # the chains shift with every reset released, which the tester holds high through the shift

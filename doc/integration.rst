@@ -106,9 +106,9 @@ Scan
 
 The scan ports are on the south edge: ``test_mode``, ``scan_en``,
 ``scan_in[15:0]`` and ``scan_out[15:0]``. In shift one 200 MHz test clock
-drives all six clock ports, and ``test_mode`` and ``scan_en`` are 1. In test
-mode the resets bypass their synchronizers, so the tester holds every reset
-port high while the chains shift. The 16 chains are of near-equal length. Each
+drives all six clock ports, and ``test_mode`` and ``scan_en`` are 1. Test mode
+holds every synchronized reset released, so the chains shift whatever the
+reset ports do; the tester should still hold them high. The 16 chains are of near-equal length. Each
 crosses between clock domains only through a lockup latch, in the order
 clk_phy2, clk_phy5, clk_phy6, clk_apb, clk_noc, clk_core. The scan flops have
 an inverting output, so the test patterns follow the inversions recorded in

@@ -453,8 +453,9 @@ Table  Name         Entries  Bits  Fields
                                    15:0 quantum
 3      SESSION      64       64    write: 0 active, 3:1 window size code
                                    (64 << code, codes 0 to 4), 15:4 start
-                                   sequence number; read: the same, 27:16 window
-                                   start, 39:28 next sequence number, 40 pending
+                                   sequence number; read: 0 and 3:1 as written,
+                                   15:4 and 27:16 window start, 39:28 next
+                                   sequence number, 40 pending
 =====  ===========  =======  ====  ==============================================
 
 Index is the TID index (station x 8 + TID) for TID_STATE and HEAD. A write of
@@ -462,7 +463,8 @@ a TID_STATE entry also sets the TID's deficit to zero and ends its unfittable
 flag, and a write of a STATION entry ends the flag of the station's TIDs. A
 write of a SESSION entry with active 1 opens the session: the window start and
 next sequence number take the start sequence number, the bitmap is cleared,
-and the pending flag is cleared. A write with active 0 closes it.
+and the pending flag is cleared. A write with active 0 closes it and leaves
+its other fields as they were.
 
 Where requests meet
 -------------------

@@ -49,9 +49,9 @@ clk_phyN   rst_phyN_n, rst_core_n (one pair for each radio)
 clk_apb    rst_apb_n, rst_core_n
 =========  ==================================================================
 
-In test mode the synchronizer output follows its input, so the tester controls
-every reset directly. In the functional mode a reset port reaches only the
-first stage of its synchronizers. That path is asynchronous by design, so it
+In test mode the synchronizer output is held high, so every reset is released
+while the chains shift, whatever the reset ports do. A reset port reaches only
+the first stage of its synchronizers, in both modes. That path is asynchronous by design, so it
 gets the same bound as a crossing (below) rather than a full false path.
 
 Crossings
@@ -111,10 +111,10 @@ a shift period (2.5 ns) covers the difference in depth between the trees. SDFH
 has only a QN output, so every flop inverts the chain data, and the chain
 order records the inversions between ``scan_in`` and each flop.
 
-Reset synchronizer flops stay off the chains, because in test mode the resets
-bypass them. No chain ends on the first stage of a synchronizer, so that stage
-drives only its second stage. Every clock gate takes ``scan_en`` on its test
-enable, so every flop is clocked during shift.
+Reset synchronizer flops stay off the chains, because test mode holds their
+outputs released. No chain ends on the first stage of a synchronizer, so that
+stage drives only its second stage. The design has no clock gates, so every
+flop is clocked during shift.
 
 Floorplan
 ---------

@@ -33,9 +33,9 @@ Top                 txagg                all
 The number of TIDs that the scheduler compares per cycle is the parameter
 ``SCHED_CANDIDATES`` (8, 16 or 32, default 16).
 
-Every SRAM, clock gate and synchronizer sits behind a wrapper (``txagg_sram_*``,
-``txagg_clock_gate``, ``txagg_sync`` and ``txagg_reset_sync``), described
-under Wrappers below.
+Every SRAM and synchronizer sits behind a wrapper (``txagg_sram_*``,
+``txagg_sync`` and ``txagg_reset_sync``), described under Wrappers below. The
+design has no clock gates.
 
 Unit interfaces
 ---------------
@@ -257,10 +257,10 @@ each two macros side by side) have ``write_clk``, ``write_enable``,
 ``write_addr``, ``write_data``, ``read_clk``, ``read_enable``, ``read_addr``
 and ``read_data``, with the same read timing on ``read_clk``.
 
-``txagg_clock_gate`` has ``clk``, ``enable``, ``test_enable`` and
-``gated_clk``. ``txagg_sync`` (parameter ``WIDTH``) has ``clk``, ``rst_n``,
+``txagg_sync`` (parameter ``WIDTH``) has ``clk``, ``rst_n``,
 ``d`` and ``q``, two flops per bit. ``txagg_reset_sync`` has ``clk``,
 ``rst_in_n``, ``test_mode`` and ``rst_out_n``: both edges of ``rst_in_n`` are
-synchronized by two flops, and in test mode the output follows ``rst_in_n``.
+synchronized by two flops, and in test mode the output is held high
+(released).
 
 .. include:: physical.rst

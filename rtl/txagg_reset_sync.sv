@@ -14,6 +14,8 @@ module txagg_reset_sync (
     sync_q <= meta_q;
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : sync_q;
+  // test mode holds the reset released, so that the chains shift whatever the reset pins do; the raw
+  // reset pin then never reaches the logic, which keeps it off every timed path
+  assign rst_out_n = sync_q | test_mode;
 
 endmodule

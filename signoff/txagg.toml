@@ -61,7 +61,7 @@ reason = "every reset port is asserted at any time and released through a two-fl
 scheme = "other"
 from = ["rst_core_n", "rst_noc_n", "rst_phy6_n", "rst_phy5_n", "rst_phy2_n", "rst_apb_n"]
 modes = ["shift"]
-reason = "in shift mode test_mode bypasses the reset synchronizers, and the tester holds every reset released"
+reason = "in shift mode test_mode holds every synchronized reset released, and the tester holds the reset ports high"
 
 [[crossing]]
 scheme = "static"
