@@ -266,6 +266,14 @@ A PPDU is one header word followed by the A-MPDU. Every word carries 16 bytes
 and is sent as four beats, bytes 0 to 3 first. ``PFX_first`` marks the first
 beat of the header word and ``PFX_last`` the last beat of the PPDU.
 
+A PPDU does not start on its port until its payload is fetched as far ahead as
+the radio's staging allows: all of its MPDUs, or as many as fill the radio's
+staging region or its fetch entries (16 MPDUs for radio 2, 8 for radios 0 and
+1). From its first beat to its last, ``PFX_valid`` is then high in every
+cycle in which ``PFX_ready`` is high, provided that every AXI burst returns
+its data within 40 clk_noc cycles of its address. A PPDU that a reset ends
+early is the exception.
+
 Header word:
 
 =======  =================================================================
@@ -476,6 +484,9 @@ APB table write and the scheduler's read of the     The write takes effect betwe
 same TID                                            pass sees the whole old or the whole new entry
 APB table write of a session and a block-ack        Served in the order they reach the window
 result or walk commit on it                         manager; order is free
+SESSION table access and a block-ack result that    The access never waits for the result, so
+waits for a full completion queue                   that software can drain the queue; a read
+                                                    shows the whole old or the whole new entry
 Block-ack result and sequence number assignment on  Cannot meet: a walk starts only without a
 one session                                         pending result, and a result for a session
                                                     without a pending flag is dropped as stale
@@ -511,16 +522,22 @@ core       Clears the scheduler's summary and exclusions, every session and
 noc        Resets the AXI manager and the pass-through pipeline, together with
            the fabric. The core sees it as an abort of every walk and PPDU that
            waits for AXI data: each such PPDU ends aborted, its session's
-           pending flag is cleared, and its staging space is released.
+           pending flag is cleared, and its staging space is released. An
+           aborted PPDU ends with one beat that has ``PFX_last`` and
+           ``PFX_abort`` high, after the last beat of data that it had.
 phyN       Resets the radio's PHY port and the core side of its PHY FIFO. The
            core flushes the radio's stream context and staging region, stops
            issuing its fetches, and discards the beats of its bursts still
            outstanding. Its PPDU in progress and the PPDUs admitted for the
            radio but not yet started are lost, and their sessions' pending
-           flags are cleared; PPDU_ABORT is not set. TXOP starts for the radio
+           flags are cleared; PPDU_ABORT is not set. A PPDU is in progress
+           until its last beat is transferred on the port, so a PPDU whose
+           words are all in the PHY FIFO is lost as well. TXOP starts for the radio
            are discarded and counted until the reset ends.
 apb        Resets the APB slave, TABLE_SELECT and TABLE_DATA. A core access in
-           progress is abandoned without effect on the tables.
+           progress is abandoned. A table access that clk_core has already
+           started when the reset reaches it still completes there, and any
+           other has no effect on the tables.
 =========  ====================================================================
 
 After any reset ends, an access on any port in the first cycle waits for the

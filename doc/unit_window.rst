@@ -85,13 +85,14 @@ one-entry registers that take them cannot overflow.
 Operation engine
 ----------------
 
-Every request that reads or changes a session goes through one engine, one
-operation at a time, in this order of priority:
+Every request of the packer and every block-ack result goes through one
+engine, one operation at a time, in this order of priority:
 
 1. a commit from the packer,
 2. a window or retransmission request from the packer,
-3. a SESSION table access,
-4. a block-ack result.
+3. a block-ack result.
+
+SESSION table accesses are served beside the engine (see Table access below).
 
 An operation ends with its last bitmap write before the next one starts, so
 two operations never overlap in the SRAMs and need no bypass. A window
@@ -118,9 +119,7 @@ LANE        one 64-bit granule of the work register is updated, and the
             cycle repeats while the granule waits for its result chunk or
             for the run encoder
 WRITE       the work register is written back to the bank
-DRAIN       the remaining beats of a result are taken and dropped, and the
-            run encoder is given time to finish
-CLEAR       all four banks are written with zeros (session opened)
+DRAIN       the remaining beats of a result are taken and dropped
 FINISH      the pending flag is cleared, a response is given
 ==========  ==============================================================
 
@@ -204,37 +203,62 @@ The failed and acknowledged masks of a granule go to the run encoder, which
 writes one completion entry a cycle. The failed mask is encoded before the
 acknowledged one, because every failure precedes every acknowledgement. A run
 that reaches bit 63 stays open into the next granule, and it is closed at
-the end of the walk. A sequence number retired earlier breaks a run, so no
-entry covers it twice. The walk waits while the encoder is busy, and the
-encoder waits while its output register is full and ``cq_ready`` is low.
+the end of the walk or at the granule of the last chunk. A sequence number
+retired earlier breaks a run, so no entry covers it twice. The encoder waits
+while its output register is full and ``cq_ready`` is low.
+
+The masks of one granule wait in a slot in front of the encoder, and the walk
+waits only while the slot is taken and the encoder is busy. Granules past the
+last chunk of the bitmap hold nothing to retire and are not handed to the
+encoder. The last bitmap beat is held back until the walk has reached the
+granule of the second-to-last chunk and the slot and the encoder are both
+empty. The at most two granules that still carry masks then pass without
+waiting for the completion queue, so the result is applied within a few
+cycles of its last beat, as ``interface.rst`` requires of the scheduler's
+view, even when the queue is full. Its last entries follow as the queue
+drains. The hold is a register computed from the state that the next cycle
+is sure to have, which keeps the ``ba_ready`` path short.
 
 ``ba_ready`` is low in reset, while the beat register is full, while
-``cq_ready`` is low, in LOAD and PLAN of a result, and once all beats of the
-result in the engine have been taken.
+``cq_ready`` is low, in LOAD and PLAN of a result, while the last beat is held,
+and once all beats of the result in the engine have been taken.
 
 Table access
 ------------
 
+A SESSION access is served beside the engine and is acknowledged in the
+cycle after it is taken. It must not wait for the engine, because a result
+can wait for the completion queue for as long as software does not read the
+queue, and software cannot read it while its own table access waits. The
+access is taken in a cycle in which the engine is idle or is applying a
+result, outside LOAD, FINISH and the cycle of the engine's session write, so
+it never meets a half-written entry. A read returns the fields of
+``interface.rst`` through the 64-way multiplexer that the engine uses in LOAD
+and that is free in every other state. Bits 15:4 of a read return the window
+start, because the written start sequence number is not kept once the window
+has moved. A read during a result returns the entry from before it.
+
 A SESSION write with active 1 sets the window start and the next sequence
-number to the written start sequence number, clears the pending flag, sets
-the size code and active, and clears the session's 1,024 bits in one write of
-all four banks. A write with active 0 clears only active. A read returns the
-fields of ``interface.rst``. Bits 15:4 of a read return the window start,
-because the written start sequence number is not kept once the window has
-moved. After its acknowledge the engine takes no new table access until
-``table_valid`` has been low.
+number to the written start sequence number, clears the pending flag and
+sets the size code and active. A write with active 0 clears only active.
+Both write the session fields directly. A result that is being applied to
+the session that a write opens does not store its window start, so its
+completion entries are written and the session holds what the table wrote. The bitmap is not cleared. Only the bits of ``[start, next)`` are ever
+read, and every one of them is set by a commit after the session was opened,
+so bits left from an earlier use of the session are never seen. After its
+acknowledge no new table access is taken until ``table_valid`` has been low.
 
 Size and timing
 ---------------
 
-Synthesis at the slow corner gives about 15,000 cells, 3,920 of them
+Synthesis at the slow corner gives about 15,000 cells, 4,050 of them
 registers, and meets the 941 ps period by its estimate of the layout. The
 registers are the session fields (1,920 with their reset), the four capture
-registers (1,024), the work word (256), the carry, beat and run masks (320)
-and the operation. About 3,000 of the cells are the inverters that the
-flow's flip-flops without a true output need, one for each register. The
-remainder is mostly the write enables of the session fields, the 64-way read
-multiplexer and the work word's multiplexers. The planned 7,000 cells cannot
+registers (1,024), the work word (256), the carry, beat and run masks (320),
+the encoder's slot (141) and the operation. About 3,000 of the cells are the
+inverters that the flow's flip-flops without a true output need, one for each
+register. The remainder is mostly the write enables of the session fields,
+the 64-way read multiplexer and the work word's multiplexers. The planned 7,000 cells cannot
 hold with the session state and the capture registers in flip-flops, which
 alone need 2,944 registers.
 
@@ -300,6 +324,10 @@ What the models leave out:
   packer makes them to find its retransmissions again), a packer that waits
   between its requests, and gaps between the beats of a result. Without these the state
   space exceeded 30 million states and five minutes.
+  The model predates the slot in front of the run encoder and the hold of
+  the last beat, and its encoder takes a granule only when idle. Both are
+  covered by the testbench's window run, whose many short runs fill the
+  completion queue.
 
 What the models found, and what was decided:
 

@@ -229,6 +229,7 @@ module txagg #(
   logic [1:0]     mpdu_radio;
   logic [35:0]    mpdu_desc_addr;
   logic [11:0]    mpdu_sn;
+  logic [8:0]     mpdu_tid;
   logic           mpdu_last;
 
   logic           ppdu_valid;
@@ -249,6 +250,7 @@ module txagg #(
   logic [2:0]     end_valid;
   logic [2:0]     end_error;
   logic [5:0]     release_words;
+  logic [2:0]     settled;
 
   logic [1:0]     rd_valid;
   logic [19:0]    rd_addr;
@@ -260,6 +262,7 @@ module txagg #(
   logic [2:0]     fifo_last;
   logic [2:0]     fifo_abort;
   logic [20:0]    fifo_free;
+  logic [2:0]     fifo_done;
 
   logic [63:0]    session_active;
   logic [63:0]    session_pending;
@@ -331,11 +334,12 @@ module txagg #(
     .mpdu_radio          (mpdu_radio),
     .mpdu_desc_addr      (mpdu_desc_addr),
     .mpdu_sn             (mpdu_sn),
+    .mpdu_tid            (mpdu_tid),
     .mpdu_last           (mpdu_last),
     .ppdu_valid          (ppdu_valid),
     .ppdu_ready          (ppdu_ready),
     .ppdu_radio          (ppdu_radio),
-    .ppdu_header         (ppdu_header),
+    .ppdu_count          (ppdu_header[39:32]),
     .stage_wr_valid      (stage_wr_valid),
     .stage_wr_ready      (stage_wr_ready),
     .stage_wr_addr       (stage_wr_addr),
@@ -347,6 +351,7 @@ module txagg #(
     .end_valid           (end_valid),
     .end_error           (end_error),
     .release_words       (release_words),
+    .settled             (settled),
     .event_desc_error    (fetch_desc_error),
     .event_payload_error (fetch_payload_error),
     .error_info          (fetch_error_info)
@@ -445,6 +450,7 @@ module txagg #(
     .mpdu_radio       (mpdu_radio),
     .mpdu_desc_addr   (mpdu_desc_addr),
     .mpdu_sn          (mpdu_sn),
+    .mpdu_tid         (mpdu_tid),
     .mpdu_last        (mpdu_last),
     .ppdu_valid       (ppdu_valid),
     .ppdu_ready       (ppdu_ready),
@@ -493,8 +499,8 @@ module txagg #(
     .table_valid        (table_valid),
     .table_write        (table_write),
     .table_select       (table_select),
-    .table_index        (table_index),
-    .table_wdata        (table_wdata),
+    .table_index        (table_index[5:0]),
+    .table_wdata        (table_wdata[15:0]),
     .table_ack_window   (table_ack_window),
     .table_rdata_window (table_rdata_window),
     .event_stale        (event_stale),
@@ -533,6 +539,7 @@ module txagg #(
     .end_valid     (end_valid),
     .end_error     (end_error),
     .release_words (release_words),
+    .settled       (settled),
     .rd_valid      (rd_valid),
     .rd_addr       (rd_addr),
     .rd_data       (rd_data),
@@ -542,6 +549,7 @@ module txagg #(
     .fifo_last     (fifo_last),
     .fifo_abort    (fifo_abort),
     .fifo_free     (fifo_free),
+    .fifo_done     (fifo_done),
     .abort_valid   (abort_valid),
     .abort_session (abort_session),
     .event_word    (event_word),
@@ -561,6 +569,7 @@ module txagg #(
     .fifo_last      (fifo_last),
     .fifo_abort     (fifo_abort),
     .fifo_free      (fifo_free[6:0]),
+    .fifo_done      (fifo_done[0]),
     .phy_clk        (clk_phy2),
     .phy_rst_n      (phy_rst_n[0]),
     .phy_core_rst_n (phy_core_rst_n[0]),
@@ -584,6 +593,7 @@ module txagg #(
     .fifo_last      (fifo_last),
     .fifo_abort     (fifo_abort),
     .fifo_free      (fifo_free[13:7]),
+    .fifo_done      (fifo_done[1]),
     .phy_clk        (clk_phy5),
     .phy_rst_n      (phy_rst_n[1]),
     .phy_core_rst_n (phy_core_rst_n[1]),
@@ -607,6 +617,7 @@ module txagg #(
     .fifo_last      (fifo_last),
     .fifo_abort     (fifo_abort),
     .fifo_free      (fifo_free[20:14]),
+    .fifo_done      (fifo_done[2]),
     .phy_clk        (clk_phy6),
     .phy_rst_n      (phy_rst_n[2]),
     .phy_core_rst_n (phy_core_rst_n[2]),

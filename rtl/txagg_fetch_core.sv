@@ -15,11 +15,12 @@ module txagg_fetch_core (
   input  logic [1:0]   mpdu_radio,
   input  logic [35:0]  mpdu_desc_addr,
   input  logic [11:0]  mpdu_sn,
+  input  logic [8:0]   mpdu_tid,
   input  logic         mpdu_last,
   input  logic         ppdu_valid,
   input  logic         ppdu_ready,
   input  logic [1:0]   ppdu_radio,
-  input  logic [8:0]   ppdu_tid,
+  input  logic [7:0]   ppdu_count,
   output logic         stage_wr_valid,
   input  logic         stage_wr_ready,
   output logic [9:0]   stage_wr_addr,
@@ -31,6 +32,7 @@ module txagg_fetch_core (
   output logic [2:0]   end_valid,
   output logic [2:0]   end_error,
   input  logic [5:0]   release_words,
+  output logic [2:0]   settled,
   output logic         event_desc_error,
   output logic         event_payload_error,
   output logic [31:0]  error_info,
@@ -48,7 +50,11 @@ module txagg_fetch_core (
   logic [2:0]  radio_rst_n;
   logic [2:0]  flush_q;
   logic [2:0]  gen_q;
-  logic [8:0]  tid_q [3];
+  logic [2:0]  header_load;
+  logic [2:0]  command_end;
+  logic [2:0]  open_q;
+  logic [2:0]  drop_q;
+  logic [2:0]  drop;
 
   logic [2:0]  cmd_push;
   logic [2:0]  cmd_accept;
@@ -90,26 +96,39 @@ module txagg_fetch_core (
     if (!rst_n) begin
       flush_q <= 3'd0;
       gen_q <= 3'd0;
-      for (int r = 0; r < 3; r++) begin
-        tid_q[r] <= 9'd0;
-      end
     end else begin
       flush_q <= ~radio_rst_n;
       gen_q <= gen_q ^ (~radio_rst_n & ~flush_q);
-      for (int r = 0; r < 3; r++) begin
-        if (ppdu_valid && ppdu_ready && ppdu_radio == 2'(r)) begin
-          tid_q[r] <= ppdu_tid;
-        end
-      end
+    end
+  end
+
+  // MPDU commands of a PPDU whose header reached the stream before a flush ended are taken and
+  // dropped up to its last one, because the stream has lost or doomed that PPDU
+  always_comb begin
+    for (int r = 0; r < 3; r++) begin
+      header_load[r] = ppdu_valid & ppdu_ready & (ppdu_radio == 2'(r)) & (ppdu_count != 8'd0);
+      command_end[r] = mpdu_valid & mpdu_ready & mpdu_last & (mpdu_radio == 2'(r));
+    end
+  end
+
+  assign drop = drop_q | ~radio_rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_q <= 3'd0;
+      drop_q <= 3'd0;
+    end else begin
+      open_q <= (open_q | header_load) & ~command_end;
+      drop_q <= (drop_q | (~radio_rst_n & (open_q | header_load))) & ~command_end;
     end
   end
 
   // MPDU commands
-  assign mpdu_ready = (mpdu_radio == 2'd3) | cmd_accept[mpdu_radio];
+  assign mpdu_ready = (mpdu_radio == 2'd3) | drop[mpdu_radio] | cmd_accept[mpdu_radio];
 
   always_comb begin
     for (int r = 0; r < 3; r++) begin
-      cmd_push[r] = mpdu_valid & (mpdu_radio == 2'(r));
+      cmd_push[r] = mpdu_valid & (mpdu_radio == 2'(r)) & ~drop[r];
     end
   end
 
@@ -131,8 +150,9 @@ module txagg_fetch_core (
 
   for (genvar r = 0; r < 3; r++) begin : g_radio
     txagg_fetch_radio #(
-      .BASE      (REGION_BASE[r]),
-      .SIZE_LOG2 ((r == 2) ? 9 : 8)
+      .BASE       (REGION_BASE[r]),
+      .SIZE_LOG2  ((r == 2) ? 9 : 8),
+      .ENTRY_LOG2 ((r == 2) ? 4 : 3)
     ) u_radio (
       .clk                 (clk),
       .rst_n               (radio_rst_n[r]),
@@ -140,8 +160,10 @@ module txagg_fetch_core (
       .cmd_ready           (cmd_accept[r]),
       .cmd_desc_addr       (mpdu_desc_addr),
       .cmd_sn              (mpdu_sn),
-      .cmd_tid             (tid_q[r]),
+      .cmd_tid             (mpdu_tid),
       .cmd_last            (mpdu_last),
+      .ppdu_start          (header_load[r]),
+      .settled             (settled[r]),
       .req_valid           (req_valid[r]),
       .req_ready           (cmd_ready[r]),
       .req_addr            (req_addr[r]),

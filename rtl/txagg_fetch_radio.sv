@@ -1,6 +1,7 @@
 module txagg_fetch_radio #(
   parameter logic [9:0] BASE = 10'd0,
-  parameter int SIZE_LOG2 = 8
+  parameter int SIZE_LOG2 = 8,
+  parameter int ENTRY_LOG2 = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -10,6 +11,8 @@ module txagg_fetch_radio #(
   input  logic [11:0]  cmd_sn,
   input  logic [8:0]   cmd_tid,
   input  logic         cmd_last,
+  input  logic         ppdu_start,
+  output logic         settled,
   output logic         req_valid,
   input  logic         req_ready,
   output logic [35:0]  req_addr,
@@ -33,6 +36,9 @@ module txagg_fetch_radio #(
 );
 
   localparam logic [SIZE_LOG2:0] SIZE = 1 << SIZE_LOG2;
+  localparam int ENTRIES = 1 << ENTRY_LOG2;
+  localparam logic [ENTRY_LOG2:0] ENTRY_ONE = 1;
+  localparam logic [ENTRY_LOG2:0] ENTRY_ALL = (ENTRY_LOG2+1)'(ENTRIES);
 
   // command queue
   logic [57:0] queue_q [4];
@@ -46,25 +52,25 @@ module txagg_fetch_radio #(
   logic        head_last;
 
   // entries, one per descriptor re-read in flight or in use
-  logic [11:0] entry_sn_q [4];
-  logic [8:0]  entry_tid_q [4];
-  logic [3:0]  entry_last_q;
-  logic [3:0]  entry_dead_q;
-  logic [3:0]  entry_error_q;
-  logic [13:0] entry_len_q [4];
-  logic [35:0] entry_addr_q [4];
-  logic [2:0]  alloc_q;
-  logic [2:0]  fill_q;
-  logic [2:0]  info_q;
-  logic [2:0]  issue_q;
-  logic [2:0]  done_q;
-  logic [2:0]  info_used;
-  logic [2:0]  done_used;
-  logic        entry_free;
+  logic [11:0]         entry_sn_q [ENTRIES];
+  logic [8:0]          entry_tid_q [ENTRIES];
+  logic [ENTRIES-1:0]  entry_last_q;
+  logic [ENTRIES-1:0]  entry_dead_q;
+  logic [ENTRIES-1:0]  entry_error_q;
+  logic [13:0]         entry_len_q [ENTRIES];
+  logic [35:0]         entry_addr_q [ENTRIES];
+  logic [ENTRY_LOG2:0] alloc_q;
+  logic [ENTRY_LOG2:0] fill_q;
+  logic [ENTRY_LOG2:0] info_q;
+  logic [ENTRY_LOG2:0] issue_q;
+  logic [ENTRY_LOG2:0] done_q;
+  logic [ENTRY_LOG2:0] info_used;
+  logic [ENTRY_LOG2:0] done_used;
+  logic                entry_free;
 
-  logic        error_pending_q;
-  logic [2:0]  error_ptr_q;
-  logic [3:0]  kill;
+  logic                error_pending_q;
+  logic [ENTRY_LOG2:0] error_ptr_q;
+  logic [ENTRIES-1:0]  kill;
   logic        ppdu_closed;
   logic        skip_q;
 
@@ -95,15 +101,17 @@ module txagg_fetch_radio #(
   logic        error_acc_q;
   logic [SIZE_LOG2-1:0] write_ptr_q;
 
-  logic [1:0]  fill_index;
-  logic [1:0]  info_index;
-  logic [1:0]  issue_index;
-  logic [1:0]  done_index;
+  logic [ENTRY_LOG2-1:0] alloc_index;
+  logic [ENTRY_LOG2-1:0] fill_index;
+  logic [ENTRY_LOG2-1:0] info_index;
+  logic [ENTRY_LOG2-1:0] issue_index;
+  logic [ENTRY_LOG2-1:0] done_index;
 
-  assign fill_index = fill_q[1:0];
-  assign info_index = info_q[1:0];
-  assign issue_index = issue_q[1:0];
-  assign done_index = done_q[1:0];
+  assign alloc_index = alloc_q[ENTRY_LOG2-1:0];
+  assign fill_index = fill_q[ENTRY_LOG2-1:0];
+  assign info_index = info_q[ENTRY_LOG2-1:0];
+  assign issue_index = issue_q[ENTRY_LOG2-1:0];
+  assign done_index = done_q[ENTRY_LOG2-1:0];
 
   // command queue
   assign queue_valid = queue_head_q != queue_tail_q;
@@ -134,7 +142,7 @@ module txagg_fetch_radio #(
   // entry space
   assign info_used = alloc_q - info_q;
   assign done_used = alloc_q - done_q;
-  assign entry_free = (info_used != 3'd4) & (done_used != 3'd4) & ~error_pending_q;
+  assign entry_free = (info_used != ENTRY_ALL) & (done_used != ENTRY_ALL) & ~error_pending_q;
 
   // requests, payload first
   assign to_boundary = 9'd256 - {1'b0, gen_addr_q[7:0]};
@@ -171,29 +179,34 @@ module txagg_fetch_radio #(
   assign write_end = beat_last & track_last_burst;
   assign write_end_error = error_acc_q | beat_error;
 
-  // after a descriptor error the rest of its PPDU is dropped
+  // after a descriptor error the rest of its PPDU is dropped, up to the first entry with last after
+  // the errored one; the entries are looked at by their distance from it, so each is a reduction
   always_comb begin
-    logic [2:0] span;
-    logic found;
-    span = alloc_q - error_ptr_q - 3'd1;
-    found = 1'b0;
-    kill = '0;
-    for (int i = 1; i < 4; i++) begin
-      if (error_pending_q && 3'(i) <= span && !found) begin
-        kill[2'(error_ptr_q + 3'(i))] = 1'b1;
-        found = entry_last_q[2'(error_ptr_q + 3'(i))];
-      end
+    logic [ENTRY_LOG2:0]   span;
+    logic [ENTRIES-1:0]    behind;
+    logic [ENTRIES-1:0]    ends_at;
+    logic [ENTRY_LOG2-1:0] at;
+    span = alloc_q - error_ptr_q - ENTRY_ONE;
+    for (int k = 0; k < ENTRIES; k++) begin
+      at = error_ptr_q[ENTRY_LOG2-1:0] + ENTRY_LOG2'(k);
+      behind[k] = k != 0 && (ENTRY_LOG2+1)'(k) <= span;
+      ends_at[k] = behind[k] && entry_last_q[at];
     end
-    ppdu_closed = found;
+    kill = '0;
+    for (int k = 1; k < ENTRIES; k++) begin
+      at = error_ptr_q[ENTRY_LOG2-1:0] + ENTRY_LOG2'(k);
+      kill[at] = error_pending_q && behind[k] && (ends_at & ((ENTRIES'(1) << k) - ENTRIES'(1))) == '0;
+    end
+    ppdu_closed = error_pending_q && ends_at != '0;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      alloc_q <= 3'd0;
-      fill_q <= 3'd0;
-      info_q <= 3'd0;
-      issue_q <= 3'd0;
-      done_q <= 3'd0;
+      alloc_q <= '0;
+      fill_q <= '0;
+      info_q <= '0;
+      issue_q <= '0;
+      done_q <= '0;
       error_pending_q <= 1'b0;
       skip_q <= 1'b0;
       gen_active_q <= 1'b0;
@@ -205,7 +218,7 @@ module txagg_fetch_radio #(
     end else begin
       // descriptor re-read issue
       if (desc_issue) begin
-        alloc_q <= alloc_q + 3'd1;
+        alloc_q <= alloc_q + ENTRY_ONE;
       end
 
       // descriptor error handling
@@ -218,19 +231,19 @@ module txagg_fetch_radio #(
 
       // descriptor fill
       if (fill) begin
-        fill_q <= fill_q + 3'd1;
+        fill_q <= fill_q + ENTRY_ONE;
       end
 
       // info to the stream
       if (info_q != fill_q && (entry_dead_q[info_index] || info_ready)) begin
-        info_q <= info_q + 3'd1;
+        info_q <= info_q + ENTRY_ONE;
       end
 
       // payload bursts
       if (!gen_active_q) begin
         if (issue_q != fill_q) begin
           if (entry_dead_q[issue_index] || entry_error_q[issue_index]) begin
-            issue_q <= issue_q + 3'd1;
+            issue_q <= issue_q + ENTRY_ONE;
           end else begin
             gen_active_q <= 1'b1;
           end
@@ -238,7 +251,7 @@ module txagg_fetch_radio #(
       end else if (payload_issue) begin
         if (burst_final) begin
           gen_active_q <= 1'b0;
-          issue_q <= issue_q + 3'd1;
+          issue_q <= issue_q + ENTRY_ONE;
         end
       end
 
@@ -257,21 +270,21 @@ module txagg_fetch_radio #(
         error_acc_q <= write_end ? 1'b0 : write_end_error;
       end
       if (payload_beat && write_end) begin
-        done_q <= done_q + 3'd1;
+        done_q <= done_q + ENTRY_ONE;
       end else if (done_q != fill_q && (entry_dead_q[done_index] || entry_error_q[done_index])) begin
-        done_q <= done_q + 3'd1;
+        done_q <= done_q + ENTRY_ONE;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (desc_issue) begin
-      entry_sn_q[alloc_q[1:0]] <= head_sn;
-      entry_tid_q[alloc_q[1:0]] <= head_tid;
-      entry_last_q[alloc_q[1:0]] <= head_last;
-      entry_dead_q[alloc_q[1:0]] <= 1'b0;
+      entry_sn_q[alloc_index] <= head_sn;
+      entry_tid_q[alloc_index] <= head_tid;
+      entry_last_q[alloc_index] <= head_last;
+      entry_dead_q[alloc_index] <= 1'b0;
     end
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < ENTRIES; i++) begin
       if (kill[i]) begin
         entry_dead_q[i] <= 1'b1;
       end
@@ -294,6 +307,25 @@ module txagg_fetch_radio #(
       track_q[track_tail_q[3:0]] <= {desc_issue, desc_issue | burst_final};
     end
   end
+
+  // the stream may start a PPDU once its fetch can get no further ahead: every command of the
+  // PPDUs given so far is staged, or every entry waits for the stream, or the region is full
+  logic [1:0] open_ppdus_q;
+  logic       settled_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_ppdus_q <= 2'd0;
+      settled_q <= 1'b0;
+    end else begin
+      open_ppdus_q <= open_ppdus_q + {1'b0, ppdu_start} - {1'b0, queue_pop & head_last};
+      settled_q <= !ppdu_start
+                && ((done_q == alloc_q && (open_ppdus_q == 2'd0 || info_used == ENTRY_ALL))
+                    || (gen_active_q && 11'(burst_words) > 11'(free_words) && track_head_q == track_tail_q));
+    end
+  end
+
+  assign settled = settled_q;
 
   // info and events
   assign info_valid = rst_n & (info_q != fill_q) & ~entry_dead_q[info_index];

@@ -18,6 +18,7 @@ module txagg_frame (
   input  logic [2:0]   end_valid,
   input  logic [2:0]   end_error,
   output logic [5:0]   release_words,
+  input  logic [2:0]   settled,
 
   // staging
   output logic [1:0]   rd_valid,
@@ -32,6 +33,7 @@ module txagg_frame (
   output logic [2:0]   fifo_last,
   output logic [2:0]   fifo_abort,
   input  logic [20:0]  fifo_free,
+  input  logic [2:0]   fifo_done,
 
   // window manager and registers
   output logic         abort_valid,
@@ -110,7 +112,9 @@ module txagg_frame (
       .written              (written[radio]),
       .end_valid            (end_valid[radio]),
       .end_error            (end_error[radio]),
+      .settled              (settled[radio]),
       .fifo_free            (fifo_free[7 * radio +: 7]),
+      .fifo_done            (fifo_done[radio]),
       .retire               (retire[radio]),
       .eligible             (eligible[radio]),
       .grant                (grant[radio]),

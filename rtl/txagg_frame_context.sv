@@ -23,9 +23,11 @@ module txagg_frame_context #(
   input  logic         written,
   input  logic         end_valid,
   input  logic         end_error,
+  input  logic         settled,
 
   // PHY FIFO credits
   input  logic [6:0]   fifo_free,
+  input  logic         fifo_done,
   input  logic         retire,
 
   output logic         eligible,
@@ -128,6 +130,17 @@ module txagg_frame_context #(
   logic end_seen;
   logic error_match;
   logic credit;
+  logic startable;
+
+  // PPDUs from their header word to their end at the port
+  logic [5:0] started_session [4];
+  logic [3:0] started_live;
+  logic [1:0] started_head;
+  logic [1:0] started_tail;
+  logic [2:0] started_count;
+  logic       started_full;
+  logic       started_pop;
+  logic       started_notice;
 
   assign error_match = error_count != 3'd0 && error_end[error_head] == ends_out;
   assign credit = {3'd0, in_flight} < free_words;
@@ -351,7 +364,9 @@ module txagg_frame_context #(
   assign plan_length = info_length;
   assign plan_error = finishing && error_match;
 
-  assign eligible = !phy_reset && credit && (active ? data_ready || doomed : header_pending);
+  // a PPDU starts once its fetch is as far ahead as it can get, so that the port never waits inside it
+  assign startable = settled || doomed_next || noc_reset || header_fields[31:24] == 8'd0;
+  assign eligible = !phy_reset && credit && (active ? data_ready || doomed : header_pending && startable && !started_full);
 
   // state
   logic take_header;
@@ -364,19 +379,45 @@ module txagg_frame_context #(
   assign take_abort = grant && abort_word;
   assign reset_edge = phy_reset && !reset_seen;
 
+  // every PPDU stays here from its header word until its end at the port; a PHY reset drops them
+  // one a cycle, each one that carries MPDUs with a notice
+  assign started_full = started_count == 3'd4;
+  assign started_pop = phy_reset ? started_count != 3'd0 : fifo_done;
+  assign started_notice = phy_reset && started_count != 3'd0 && started_live[started_head];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      started_head <= 2'd0;
+      started_tail <= 2'd0;
+      started_count <= 3'd0;
+    end else begin
+      if (take_header) started_tail <= started_tail + 2'd1;
+      if (started_pop) started_head <= started_head + 2'd1;
+      started_count <= started_count + {2'd0, take_header} - {2'd0, started_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_header) begin
+      started_session[started_tail] <= header_session;
+      started_live[started_tail] <= header_fields[23:4] != 20'd0;
+    end
+    if (take_abort) started_live[started_tail - 2'd1] <= 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b0;
       notice_valid <= 2'b00;
     end else begin
       reset_seen <= phy_reset;
-      notice_valid[0] <= take_abort || (reset_edge && active);
+      notice_valid[0] <= take_abort || started_notice;
       notice_valid[1] <= (reset_edge && header_pending) || (phy_reset && header_load);
     end
   end
 
   always_ff @(posedge clk) begin
-    notice_session[5:0] <= session;
+    notice_session[5:0] <= phy_reset ? started_session[started_head] : session;
     notice_session[11:6] <= header_load ? session_in : header_session;
   end
 
@@ -491,7 +532,7 @@ module txagg_frame_context #(
     end else begin
       if (noc_reset && active) doomed <= 1'b1;
       else if (take_abort || (take_word && words_left == 20'd1)) doomed <= 1'b0;
-      if (noc_reset && header_pending) doomed_next <= 1'b1;
+      if (noc_reset && (header_pending || header_load)) doomed_next <= 1'b1;
       else if (header_load) doomed_next <= 1'b0;
     end
   end

@@ -49,6 +49,7 @@ module txagg_pack (
   output logic [1:0]     mpdu_radio,
   output logic [35:0]    mpdu_desc_addr,
   output logic [11:0]    mpdu_sn,
+  output logic [8:0]     mpdu_tid,
   output logic           mpdu_last,
 
   output logic           ppdu_valid,
@@ -225,10 +226,17 @@ module txagg_pack (
   logic [19:0] unfit_blocks_q;
   logic [23:0] product_saturated;
   logic [23:0] byte_limit;
+  logic [15:0] operand_q;
+
+  // the multiplier takes the TXOP's airtime in setup cycle 2 and the longest in cycle 3, from a
+  // register, so that no select sits in front of its partial products
+  always_ff @(posedge clk) begin
+    operand_q <= setup_count_q == 4'd2 ? 16'hffff : airtime_q;
+  end
 
   txagg_pack_budget u_budget (
     .clk     (clk),
-    .airtime (setup_count_q == 4'd3 ? 16'hffff : airtime_q),
+    .airtime (operand_q),
     .rate    (station_q[19:0]),
     .budget  (product)
   );
@@ -609,6 +617,7 @@ module txagg_pack (
   assign mpdu_radio = radio_q;
   assign mpdu_desc_addr = {ring_base_q, send_sn_q};
   assign mpdu_sn = send_sn_q;
+  assign mpdu_tid = tid_q;
   assign mpdu_last = send_left_q == 8'd1;
 
   // control

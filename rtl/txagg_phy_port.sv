@@ -10,6 +10,7 @@ module txagg_phy_port #(
   input  logic [2:0]   fifo_last,
   input  logic [2:0]   fifo_abort,
   output logic [6:0]   fifo_free,
+  output logic         fifo_done,
   input  logic         phy_clk,
   input  logic         phy_rst_n,
   input  logic         phy_core_rst_n,
@@ -32,7 +33,6 @@ module txagg_phy_port #(
   logic [127:0] word_q;
   logic         word_first_q;
   logic         word_last_q;
-  logic         word_abort_q;
   logic [1:0]   beat_q;
   logic         abort_beat_q;
   logic         in_ppdu_q;
@@ -71,7 +71,7 @@ module txagg_phy_port #(
   assign phy_data = abort_beat_q ? 32'd0 : word_q[beat_q*32 +: 32];
   assign phy_first = ~abort_beat_q & word_first_q & (beat_q == 2'd0);
   assign phy_last = abort_beat_q | (word_last_q & (beat_q == 2'd3));
-  assign phy_abort = abort_beat_q | (word_abort_q & (beat_q == 2'd3));
+  assign phy_abort = abort_beat_q;
 
   assign take = phy_valid & phy_ready;
   assign final_beat = beat_q == 2'd3;
@@ -114,8 +114,10 @@ module txagg_phy_port #(
         if (word_done) begin
           word_valid_q <= 1'b0;
         end
+        // a word that the stream marks aborted goes out as the single aborted last beat
         if (fifo_valid && fifo_ready) begin
-          word_valid_q <= 1'b1;
+          word_valid_q <= ~fifo_flags[2];
+          abort_beat_q <= fifo_flags[2];
         end
       end
     end
@@ -126,8 +128,24 @@ module txagg_phy_port #(
       word_q <= fifo_word;
       word_first_q <= fifo_flags[0];
       word_last_q <= fifo_flags[1];
-      word_abort_q <= fifo_flags[2];
     end
   end
+
+  // one token for each PPDU that ends at the port, which lets the core keep the PPDU until then
+  txagg_async_fifo #(
+    .WIDTH      (1),
+    .DEPTH_LOG2 (2)
+  ) u_ended (
+    .wr_clk   (phy_clk),
+    .wr_rst_n (reader_rst_n),
+    .wr_valid (take & phy_last),
+    .wr_ready (),
+    .wr_data  (phy_abort),
+    .rd_clk   (clk),
+    .rd_rst_n (core_rst_n),
+    .rd_valid (fifo_done),
+    .rd_ready (1'b1),
+    .rd_data  ()
+  );
 
 endmodule

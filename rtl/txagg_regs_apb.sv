@@ -25,8 +25,9 @@ module txagg_regs_apb (
 
   localparam logic [31:0] ID_VALUE = 32'h5458_4147;
 
-  logic        setup;
   logic        access;
+  logic        decode;
+  logic        decoded_q;
   logic        local_hit;
   logic        core_hit;
   logic [31:0] local_rdata;
@@ -47,10 +48,12 @@ module txagg_regs_apb (
   logic [2:0]  select_table_q;
   logic [127:0] table_data_q;
 
-  assign setup = psel & ~penable;
   assign access = psel & penable;
 
-  // address decode in the setup phase, so that the access phase runs from flops
+  // the address is decoded in the setup phase, so that the access phase runs from flops. a transfer
+  // whose setup phase fell within the reset is decoded in its first access cycle and waits one more.
+  assign decode = psel & ~decoded_q;
+
   always_comb begin
     local_hit = 1'b1;
     core_hit = 1'b0;
@@ -76,15 +79,19 @@ module txagg_regs_apb (
       local_q <= 1'b0;
       core_q <= 1'b0;
       bad_q <= 1'b0;
-    end else if (setup) begin
+      decoded_q <= 1'b0;
+    end else if (decode) begin
       local_q <= local_hit;
       core_q <= core_hit;
       bad_q <= ~local_hit & ~core_hit;
+      decoded_q <= 1'b1;
+    end else if (access && pready) begin
+      decoded_q <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (setup) begin
+    if (decode) begin
       rdata_q <= local_rdata;
       index_q <= paddr[6:2];
     end else if (req_q && ack_sync) begin

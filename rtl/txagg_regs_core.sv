@@ -57,6 +57,9 @@ module txagg_regs_core (
   logic [2:0]  command_table;
   logic [9:0]  command_index;
   logic        command_ok;
+  logic        command_known;
+  logic        command_code_ok;
+  logic        table_command;
   logic        write;
   logic [31:0] rdata;
 
@@ -98,16 +101,18 @@ module txagg_regs_core (
   assign command_table = req_table_select[12:10];
   assign command_index = req_table_select[9:0];
 
+  assign table_command = req_write & (req_index == 5'h15);
+  assign command_known = (req_wdata == 32'd1) | (req_wdata == 32'd2);
+  assign command_code_ok = ~((command_table == 3'd3) & (req_wdata == 32'd2) & (req_table_data[3:1] > 3'd4));
+
   always_comb begin
     case (command_table)
-      3'd0, 3'd1: command_ok = 1'b1;
+      3'd0, 3'd1: command_ok = ~command_index[9];
       3'd2: command_ok = command_index < 10'd128;
       3'd3: command_ok = command_index < 10'd64;
       default: command_ok = 1'b0;
     endcase
-    if (command_index[9]) begin
-      command_ok = 1'b0;
-    end
+    command_ok = command_ok & command_known & command_code_ok;
   end
 
   always_comb begin
@@ -132,8 +137,7 @@ module txagg_regs_core (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_busy_q <= 1'b0;
-    end else if (start && req_write && req_index == 5'h15 && command_ok
-                 && (req_wdata == 32'd1 || req_wdata == 32'd2)) begin
+    end else if (start && table_command && command_ok) begin
       table_busy_q <= 1'b1;
     end else if (table_done) begin
       table_busy_q <= 1'b0;
@@ -174,7 +178,7 @@ module txagg_regs_core (
   always_ff @(posedge clk) begin
     if (start) begin
       rsp_rdata <= rdata;
-      rsp_error <= (req_index == 5'h15) & req_write & ~command_ok;
+      rsp_error <= table_command & ~command_ok;
       rsp_table_load <= 1'b0;
     end else if (table_done) begin
       rsp_table_load <= ~table_write;
@@ -213,7 +217,7 @@ module txagg_regs_core (
     if (!rst_n) begin
       enable_q <= 1'b0;
       status_q <= 8'h80;
-      irq_enable_q <= 8'd0;
+      irq_enable_q <= 8'h80;
       stream_words_q <= 32'd0;
       demand_cycles_q <= 32'd0;
       stale_count_q <= 32'd0;

@@ -58,7 +58,6 @@ module txagg_window (
     LANE,
     WRITE,
     DRAIN,
-    CLEAR,
     FINISH
   } phase_t;
 
@@ -66,7 +65,6 @@ module txagg_window (
     OP_COMMIT,
     OP_WINDOW,
     OP_RETX,
-    OP_TABLE,
     OP_RESULT
   } op_t;
 
@@ -97,16 +95,14 @@ module txagg_window (
   logic        op_ba;
   logic [11:0] op_ssn;
   logic [2:0]  op_length;
-  logic        op_table_write;
-  logic [15:0] op_table_data;
   logic [11:0] op_start;
   logic [11:0] op_next;
   logic [2:0]  op_code;
-  logic        op_active;
   logic        op_pending;
   logic        op_ahead;
   logic        op_clear;
   logic        op_walked;
+  logic        op_reopened;
 
   // walk
   logic [5:0]   granule;
@@ -134,8 +130,6 @@ module txagg_window (
   logic          write_next_enable;
   logic [11:0]   write_next;
   logic          write_unacked;
-  logic          write_open;
-  logic          write_close;
   logic          write_clear_pending;
 
   // the session write lands one cycle after FINISH, the pending clear at once
@@ -146,14 +140,20 @@ module txagg_window (
   logic          store_next_enable;
   logic [11:0]   store_next;
   logic          store_unacked;
-  logic          store_open;
-  logic          store_close;
-  logic [2:0]    store_code;
+
+  // table accesses bypass the engine, so that one never waits for the completion queue
+  logic          table_take;
+  logic          table_open;
+  logic          engine_free;
+
+  assign engine_free = ~store_valid & ((phase == IDLE) | ((op == OP_RESULT) & (phase != LOAD) & (phase != FINISH)));
+  assign table_take = table_valid & (table_select == 2'd3) & ~table_hold & engine_free;
+  assign table_open = table_write & table_wdata[0];
 
   txagg_window_sessions u_sessions (
     .clk                 (clk),
     .rst_n               (rst_n),
-    .read_index          (op_session),
+    .read_index          (phase == LOAD ? op_session : table_index),
     .read_active         (read_active),
     .read_code           (read_code),
     .read_start          (read_start),
@@ -166,11 +166,13 @@ module txagg_window (
     .write_next_enable   (store_next_enable),
     .write_next          (store_next),
     .write_unacked       (store_unacked),
-    .write_open          (store_open),
-    .write_close         (store_close),
-    .write_code          (store_code),
     .clear_valid         (write_clear_pending),
     .clear_index         (op_session),
+    .table_valid         (table_take & table_write),
+    .table_index         (table_index),
+    .table_open          (table_wdata[0]),
+    .table_code          (table_wdata[3:1]),
+    .table_start         (table_wdata[15:4]),
     .commit_valid        (commit_valid),
     .commit_session      (commit_session),
     .abort_valid         (abort_valid),
@@ -188,7 +190,6 @@ module txagg_window (
     .clk       (clk),
     .read      (phase == READ),
     .write     (phase == WRITE),
-    .write_all (phase == CLEAR),
     .bank      (phase == READ ? granule[3:2] : word_bank),
     .session   (op_session),
     .wdata     (work),
@@ -202,6 +203,7 @@ module txagg_window (
   logic [63:0] rotated;
   logic [63:0] high_part;
   logic [63:0] low_part;
+  logic        final_held;
 
   assign shift = op_ssn[5:0];
   assign high_part = {64{1'b1}} << shift;
@@ -209,7 +211,7 @@ module txagg_window (
   assign rotated = 64'(({ba_data, ba_data} << shift) >> 64);
 
   assign ba_ready = rst_n & ~beat_full & cq_ready
-                    & (~result_busy | (~ended & phase != LOAD & phase != PLAN));
+                    & (~result_busy | (~ended & phase != LOAD & phase != PLAN & ~final_held));
   assign take = ba_valid & ba_ready;
   assign take_header = take & ~result_busy;
 
@@ -244,7 +246,11 @@ module txagg_window (
   logic [63:0] lane_new;
   logic        consume;
   logic        advance;
-  logic        runs_busy;
+  logic        needs_load;
+  logic        lane_ready;
+  logic        runs_ready;
+  logic        runs_idle;
+  logic        runs_load;
   logic        search_found;
   logic [5:0]  search_index;
 
@@ -282,9 +288,32 @@ module txagg_window (
   assign kept = lane_live & ~failed & ~acked;
   assign lane_new = (op == OP_COMMIT) ? (lane_bits | range_mask) : (lane_bits & ~failed & ~acked);
 
+  // the last beat waits until the walk has reached its chunk with the encoder empty, so that the
+  // two granules left never wait for the completion queue. the hold is registered for the port's
+  // timing, from the state that the next cycle is sure to have.
+  logic [4:0] chunk_next;
+  logic       final_next;
+  logic       reached_next;
+
+  assign chunk_next = (phase == PLAN) ? 5'd0 : chunk + 5'(consume);
+  assign final_next = chunk_next == beats - 5'd1;
+  assign reached_next = (phase != PLAN) & runs_idle & ~runs_load & ~need[6] & (need[5:0] >= 6'(beats) - 6'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      final_held <= 1'b0;
+    end else begin
+      final_held <= (phase != DRAIN) & final_next & ~reached_next;
+    end
+  end
+
+  // granules past the last chunk hold nothing to retire and skip the encoder
+  assign needs_load = ~exhausted;
+  assign lane_ready = ~needs_load | runs_ready;
   assign consume = (phase == LANE) & (op == OP_RESULT) & ~exhausted
-                   & ~($signed(chunk_signed) > $signed(need)) & chunk_available & ~runs_busy;
-  assign advance = (op != OP_RESULT) | (~runs_busy & ~chunk_before & ~(chunk_use & ~chunk_available));
+                   & ~($signed(chunk_signed) > $signed(need)) & chunk_available & (chunk_before | lane_ready);
+  assign advance = (op != OP_RESULT) | (lane_ready & ~chunk_before & ~(chunk_use & ~chunk_available));
+  assign runs_load = (phase == LANE) & (op == OP_RESULT) & advance & needs_load;
 
   txagg_window_first u_search (
     .bits  (op == OP_RETX ? lane_live : kept),
@@ -295,13 +324,14 @@ module txagg_window (
   txagg_window_runs u_runs (
     .clk          (clk),
     .rst_n        (rst_n),
-    .load         (phase == LANE && op == OP_RESULT && advance),
+    .load         (runs_load),
     .load_failed  (failed),
     .load_acked   (acked),
     .load_granule (granule),
-    .load_last    (remaining == 5'd1),
+    .load_last    (remaining == 5'd1 || need == {2'b00, beats}),
     .session      (op_session),
-    .busy         (runs_busy),
+    .ready        (runs_ready),
+    .idle         (runs_idle),
     .cq_valid     (cq_valid),
     .cq_ready     (cq_ready),
     .cq_entry     (cq_entry)
@@ -373,10 +403,10 @@ module txagg_window (
       store_valid <= write_valid;
       win_rsp_valid <= phase == FINISH && op == OP_WINDOW;
       retx_rsp_valid <= phase == FINISH && op == OP_RETX;
-      table_ack_window <= phase == FINISH && op == OP_TABLE;
+      table_ack_window <= table_take;
       event_stale <= phase == PLAN && op == OP_RESULT && (!apply || (op_ba && behind_stale));
 
-      if (phase == FINISH && op == OP_TABLE) begin
+      if (table_take) begin
         table_hold <= 1'b1;
       end else if (!table_valid) begin
         table_hold <= 1'b0;
@@ -407,15 +437,13 @@ module txagg_window (
         beat_full <= 1'b0;
       end else if (phase == DRAIN) begin
         beat_full <= 1'b0;
-      end else if (phase == IDLE && !commit_q_valid && !request_q_valid
-                   && !(table_valid && table_select == 2'd3 && !table_hold)) begin
+      end else if (phase == IDLE && !commit_q_valid && !request_q_valid) begin
         beat_full <= 1'b0;
       end
 
       case (phase)
         IDLE: begin
-          if (commit_q_valid || request_q_valid
-              || (table_valid && table_select == 2'd3 && !table_hold)) begin
+          if (commit_q_valid || request_q_valid) begin
             phase <= LOAD;
           end else if (beat_full) begin
             result_busy <= 1'b1;
@@ -428,8 +456,6 @@ module txagg_window (
         PLAN: begin
           if (plan_walk) begin
             phase <= READ;
-          end else if (op == OP_TABLE && op_table_write && op_table_data[0]) begin
-            phase <= CLEAR;
           end else if (op == OP_RESULT) begin
             phase <= DRAIN;
           end else begin
@@ -470,12 +496,9 @@ module txagg_window (
           end
         end
         DRAIN: begin
-          if (ended && !runs_busy) begin
+          if (ended) begin
             phase <= FINISH;
           end
-        end
-        CLEAR: begin
-          phase <= FINISH;
         end
         FINISH: begin
           if (op == OP_RESULT) begin
@@ -521,11 +544,6 @@ module txagg_window (
           op <= request_q_retx ? OP_RETX : OP_WINDOW;
           op_session <= request_q_session;
           op_target <= request_q_from;
-        end else if (table_valid && table_select == 2'd3 && !table_hold) begin
-          op <= OP_TABLE;
-          op_session <= table_index;
-          op_table_write <= table_write;
-          op_table_data <= table_wdata;
         end else if (beat_full) begin
           op <= OP_RESULT;
           op_session <= beat[5:0];
@@ -539,7 +557,6 @@ module txagg_window (
         op_start <= read_start;
         op_next <= read_next;
         op_code <= read_code;
-        op_active <= read_active;
         op_pending <= read_pending;
       end
       PLAN: begin
@@ -598,9 +615,17 @@ module txagg_window (
     store_next_enable <= write_next_enable;
     store_next <= write_next;
     store_unacked <= write_unacked;
-    store_open <= write_open;
-    store_close <= write_close;
-    store_code <= op_table_data[3:1];
+
+    // a session opened during a result keeps what the table wrote
+    if (phase == IDLE) begin
+      op_reopened <= 1'b0;
+    end else if (table_take && table_open && table_index == op_session) begin
+      op_reopened <= 1'b1;
+    end
+
+    if (table_take) begin
+      table_rdata_window <= {87'd0, read_pending, read_next, read_start, read_start, read_code, read_active};
+    end
 
     if (phase == FINISH) begin
       win_rsp_start <= op_start;
@@ -608,7 +633,6 @@ module txagg_window (
       win_rsp_size <= 11'd64 << op_code;
       retx_rsp_found <= found;
       retx_rsp_sn <= new_start;
-      table_rdata_window <= {87'd0, op_pending, op_next, op_start, op_start, op_code, op_active};
     end
   end
 
@@ -620,8 +644,6 @@ module txagg_window (
     write_next_enable = 1'b0;
     write_next = op_target;
     write_unacked = found;
-    write_open = 1'b0;
-    write_close = 1'b0;
     write_clear_pending = 1'b0;
     if (phase == FINISH) begin
       case (op)
@@ -631,20 +653,9 @@ module txagg_window (
           write_unacked = op_target != op_start;
         end
         OP_RESULT: begin
-          write_valid = op_walked;
+          write_valid = op_walked & ~op_reopened;
           write_start_enable = 1'b1;
           write_clear_pending = op_clear & header_ok;
-        end
-        OP_TABLE: begin
-          write_valid = op_table_write;
-          write_open = op_table_data[0];
-          write_close = ~op_table_data[0];
-          write_start_enable = op_table_data[0];
-          write_next_enable = op_table_data[0];
-          write_start = op_table_data[15:4];
-          write_next = op_table_data[15:4];
-          write_unacked = 1'b0;
-          write_clear_pending = op_table_write & op_table_data[0];
         end
         default: begin
         end

@@ -2,7 +2,6 @@ module txagg_window_bitmap (
   input  logic          clk,
   input  logic          read,
   input  logic          write,
-  input  logic          write_all,
   input  logic [1:0]    bank,
   input  logic [5:0]    session,
   input  logic [255:0]  wdata,
@@ -14,12 +13,12 @@ module txagg_window_bitmap (
     logic [255:0] rdata;
     logic [255:0] rdata_q;
 
-    assign enable = ((read | write) & (bank == 2'(q))) | write_all;
+    assign enable = (read | write) & (bank == 2'(q));
 
     txagg_sram_64x256 u_sram (
       .clk    (clk),
       .enable (enable),
-      .write  (write | write_all),
+      .write  (write),
       .addr   (session),
       .wdata  (wdata),
       .rdata  (rdata)

@@ -8,17 +8,28 @@ module txagg_window_runs (
   input  logic [5:0]   load_granule,
   input  logic         load_last,
   input  logic [5:0]   session,
-  output logic         busy,
+  output logic         ready,
+  output logic         idle,
 
   output logic         cq_valid,
   input  logic         cq_ready,
   output logic [31:0]  cq_entry
 );
 
+  logic        slot_valid;
+  logic [63:0] slot_failed;
+  logic [63:0] slot_acked;
+  logic [5:0]  slot_granule;
+  logic        slot_last;
+  logic [5:0]  slot_session;
+  logic        start;
+  logic        busy;
+
   logic [63:0] failed_q;
   logic [63:0] acked_q;
   logic [5:0]  granule_q;
   logic        last_q;
+  logic [5:0]  session_q;
   logic        open_q;
   logic        open_acked_q;
   logic [11:0] first_q;
@@ -41,6 +52,31 @@ module txagg_window_runs (
   logic        emit;
   logic        can_emit;
   logic [63:0] mask_left;
+
+  // one granule waits in front of the encoder, so that a walk can end while the queue is full
+  assign start = slot_valid & ~busy;
+  assign ready = ~slot_valid | ~busy;
+  assign idle = ~slot_valid & ~busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= 1'b0;
+    end else if (load) begin
+      slot_valid <= 1'b1;
+    end else if (start) begin
+      slot_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      slot_failed <= load_failed;
+      slot_acked <= load_acked;
+      slot_granule <= load_granule;
+      slot_last <= load_last;
+      slot_session <= session;
+    end
+  end
 
   // the failed mask goes first, failures always precede acknowledgements
   assign select_failed = (|failed_q) | (open_q & ~open_acked_q);
@@ -85,7 +121,7 @@ module txagg_window_runs (
       open_q <= 1'b0;
       cq_valid <= 1'b0;
     end else begin
-      if (load) begin
+      if (start) begin
         busy <= 1'b1;
       end else if (busy && (!emit || can_emit)) begin
         if (select_failed) begin
@@ -110,11 +146,12 @@ module txagg_window_runs (
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      failed_q <= load_failed;
-      acked_q <= load_acked;
-      granule_q <= load_granule;
-      last_q <= load_last;
+    if (start) begin
+      failed_q <= slot_failed;
+      acked_q <= slot_acked;
+      granule_q <= slot_granule;
+      last_q <= slot_last;
+      session_q <= slot_session;
     end else if (busy && (!emit || can_emit)) begin
       if (select_failed) begin
         failed_q <= mask_left;
@@ -130,7 +167,7 @@ module txagg_window_runs (
 
     if (busy && emit && can_emit) begin
       cq_acked_q <= ~select_failed;
-      cq_session_q <= session;
+      cq_session_q <= session_q;
       cq_first_q <= run_first;
       cq_end_q <= run_end;
     end

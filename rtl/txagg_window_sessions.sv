@@ -16,12 +16,15 @@ module txagg_window_sessions (
   input  logic          write_next_enable,
   input  logic [11:0]   write_next,
   input  logic          write_unacked,
-  input  logic          write_open,
-  input  logic          write_close,
-  input  logic [2:0]    write_code,
 
   input  logic          clear_valid,
   input  logic [5:0]    clear_index,
+
+  input  logic          table_valid,
+  input  logic [5:0]    table_index,
+  input  logic          table_open,
+  input  logic [2:0]    table_code,
+  input  logic [11:0]   table_start,
 
   input  logic          commit_valid,
   input  logic [5:0]    commit_session,
@@ -62,12 +65,15 @@ module txagg_window_sessions (
             next_sn[12*s +: 12] <= write_next;
             unacked[s] <= write_unacked;
           end
-          if (write_open) begin
-            active[s] <= 1'b1;
-            code[s] <= write_code;
-          end
-          if (write_close) begin
-            active[s] <= 1'b0;
+        end
+
+        if (table_valid && table_index == 6'(s)) begin
+          active[s] <= table_open;
+          if (table_open) begin
+            code[s] <= table_code;
+            start[s] <= table_start;
+            next_sn[12*s +: 12] <= table_start;
+            unacked[s] <= 1'b0;
           end
         end
 
@@ -75,7 +81,8 @@ module txagg_window_sessions (
         if (commit_valid && commit_session == 6'(s)) begin
           pending[s] <= 1'b1;
         end else if ((abort_valid && abort_session == 6'(s))
-                     || (clear_valid && clear_index == 6'(s))) begin
+                     || (clear_valid && clear_index == 6'(s))
+                     || (table_valid && table_open && table_index == 6'(s))) begin
           pending[s] <= 1'b0;
         end
       end
