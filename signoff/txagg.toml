@@ -1,9 +1,13 @@
 include = "signoff/txagg.limits.toml"
 design = "design.json"
 
+# the layout judged; -D layout=build/place/txagg.def serves the checks that need no routing
+[vars]
+layout = "build/final/txagg.def"
+
 [files]
 synth = "build/synth/txagg.v"
-def = "build/final/txagg.def"
+def = "$layout"
 gds = "build/final/txagg.gds"
 
 [[mode]]
