@@ -5,8 +5,9 @@ The plan and the specification's limits were read against the requirements,
 and every fault below was shown with a concrete case. Rows R1 to R14 come from
 the first reading, which worked through ordinary operation, limits, errors,
 mode changes and the budgets. Rows C1 to C6 come from a second reading of the
-plan. Each fix is now part of the specification or the plan. None of the runs
-named here exists yet, so each is marked planned.
+plan. Each fix is now part of the specification or the plan. The testbench
+runs named below are described in ``testbench.rst``, and a check that does not
+exist yet is marked planned.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +29,7 @@ named here exists yet, so each is marked planned.
        and 2.4 GHz) with its own pointers, and a fetch command queue for each
        radio.
      - workload run with three radios and long A-MPDUs, asserting that no PHY
-       port idles inside a PPDU (planned)
+       port idles inside a PPDU
    * - R2
      - The throughput figure counted the cycles in which the arbiter could
        issue, so a stream with one stall in every MPDU still read 16.
@@ -37,8 +38,9 @@ named here exists yet, so each is marked planned.
        count is checked against the bytes at the PHY ports, and no port may
        idle inside a PPDU. 16 bytes per cycle is stated as the peak, beside
        the PHY bound (4.48 GB/s) and the AXI bound (12.8 GB/s).
-     - workload run's figure, and a mutant that adds one stall to every MPDU
-       and must bring it below 16 (planned)
+     - workload run's figure and its check of STREAM_WORDS against the words
+       at the ports, and a mutant that adds one stall to every MPDU and must
+       bring the figure below 16 (planned)
    * - R3
      - A voice TXOP on the 5 GHz radio picked a background TID with a larger
        deficit, so voice could wait without bound.
@@ -46,7 +48,6 @@ named here exists yet, so each is marked planned.
      - Candidates are masked by the TXOP's access category through the TID to
        access category map.
      - scheduling run with queues of every access category on one station
-       (planned)
    * - R4
      - A station at 8.6 Mb/s with an 11,454-byte head MPDU and a 5,484 us
        TXOP has a budget of 5,895 bytes. The packer admits nothing, the
@@ -57,7 +58,7 @@ named here exists yet, so each is marked planned.
        passes again. A head that can never fit sets UNFIT and stays excluded
        until software writes its TID_STATE or STATION entry.
      - scheduling run with one unfittable head beside fittable TIDs on the
-       same radio (planned)
+       same radio
    * - R5
      - SN 100 to 109 are sent and all but 107 are acknowledged, with nothing
        new queued. With a non-empty queue as the rule, SN 107 is never resent.
@@ -67,8 +68,8 @@ named here exists yet, so each is marked planned.
      - A candidate has new or unacknowledged MPDUs and no result pending. The
        session's pending flag is set by the walk's commit and cleared by a
        result, a no-block-ack result or the PPDU's abort.
-     - window run with a single loss, and with a TXOP start between framing
-       and the result (planned)
+     - scheduling run with SN 100 to 109, only SN 107 lost, and a TXOP start
+       between framing and the result
    * - R6
      - ``rst_phy5_n`` alone with 10 words queued resets the read pointer from
        90 to 0, the core side counts 100 words in a 64-entry FIFO, and stale
@@ -82,8 +83,9 @@ named here exists yet, so each is marked planned.
        aborted, a TXOP start for a radio in reset is discarded and counted, a
        core access during a core reset gets PSLVERR, and clk_noc is reset with
        the fabric.
-     - resets run, each reset alone in mid-traffic with an access on every
-       port in the first cycle after it ends (planned), and signoff crossings
+     - reset_core and reset_phy runs, each reset alone in mid-traffic with
+       accesses in the first cycle after it ends, and signoff crossings
+       (planned)
    * - R7
      - ``rst_core_n`` falls 0.3 ns after an edge with ``ba_valid`` and
        ``ba_ready`` high. The MAC counts the beat, but the window manager's
@@ -93,8 +95,9 @@ named here exists yet, so each is marked planned.
      - Every valid and ready output is low while the logic behind it is in
        reset, and both come from the same synchronized reset (as changed by
        C6).
-     - resets run, asserting each reset at a random phase with handshakes
-       active (planned)
+     - reset_core and reset_phy runs, asserting and releasing each reset at a
+       random phase, with a TXOP and a block-ack beat held through the core
+       reset
    * - R8
      - The fabric FIFO carried only the 128 data bits, so a DECERR on a
        descriptor was used as a descriptor and an SLVERR on payload went out
@@ -104,7 +107,6 @@ named here exists yet, so each is marked planned.
        ends the walk before that MPDU, and a payload error inverts that MPDU's
        FCS. Both set a status bit and raise ``irq``.
      - errors run with error responses on walk, re-read and payload beats
-       (planned)
    * - R9
      - Window of 1,024 at start 0. PPDU A (SN 0 to 999) is acknowledged but
        for SN 10, the start moves to 10, and PPDU B adds SN 1,000 to 1,033. A
@@ -116,7 +118,7 @@ named here exists yet, so each is marked planned.
        and only bits between the start and the next sequence number are
        cleared.
      - window run with duplicate, stale and ahead-of-window results, and the
-       window protocol model (planned)
+       window protocol models (``unit_window.rst``)
    * - R10
      - Macros draw 55 mW and logic about 25 mW on 48,900 um2, and the PHY
        FIFO stack put 12 mW on 1,404 um2 in a die corner. A sheet model fed at
@@ -152,7 +154,7 @@ named here exists yet, so each is marked planned.
      - minor
      - Taken into the limits: the uncertainties are 0.028235 and 0.046875 ns.
        The period stays, being within the timer's rounding.
-     - signoff lock and timing
+     - signoff lock, and routed timing (planned)
    * - R14
      - A crossing bound of 0.94 ns with ``-ignore_clock_latency`` and 80 ps
        of source skew lets the bits of a Gray pointer launched on clk_core
@@ -160,7 +162,7 @@ named here exists yet, so each is marked planned.
      - minor
      - Taken into the limits: the crossing bound is 0.6 ns, which keeps the
        worst spread at 0.76 ns.
-     - signoff crossings and timing
+     - signoff crossings and routed timing (planned)
    * - C1
      - Window start 100 with SN 100 to 163 in flight. The recipient's
        scoreboard lags and answers with SSN 80 and a 64-bit bitmap. The
@@ -170,8 +172,8 @@ named here exists yet, so each is marked planned.
      - Fixed in the specification: with b = 4,096 - d, a result is dropped
        only when b is at least the bitmap length. Otherwise its bits from b
        onwards are applied. The pending flag is cleared in both cases.
-     - window run with SSN behind the start by less than and by exactly the
-       bitmap length, and the window protocol model (planned)
+     - window run with SSN behind the start by less than, exactly and more
+       than the bitmap length, and the window protocol models
    * - C2
      - ``rst_phy5_n`` is asserted with payload bursts of radio 1 outstanding.
        After the reset their beats return and are staged as payload of the
@@ -180,8 +182,8 @@ named here exists yet, so each is marked planned.
      - The record of outstanding bursts is kept in clk_noc. Bursts of the
        reset radio are marked dead and their beats discarded, and no new
        fetch for that radio is issued until the last of them has returned.
-     - resets run, with a PHY reset and a core reset while bursts are
-       outstanding and the next PPDU checked byte for byte (planned)
+     - reset_phy and reset_core runs, with each reset while bursts are
+       outstanding on a slow memory and the later PPDUs checked byte for byte
    * - C3
      - A walk admits ten MPDUs and the header announces their length. The
        re-read of the fourth descriptor returns SLVERR, and the PPDU ends after
@@ -190,8 +192,8 @@ named here exists yet, so each is marked planned.
      - The PPDU is filled to its announced length with EOF padding delimiters
        and ends normally. The MPDUs not sent stay unacknowledged, and the
        header's MPDU count may exceed the MPDUs sent.
-     - errors run with an error on the re-read of a middle descriptor
-       (planned)
+     - errors run with an error on the re-read of the third descriptor of a
+       PPDU of at least four MPDUs
    * - C4
      - ``rst_noc_n`` is asserted while a walk waits for its descriptor beats.
        The reads are lost in the fabric, and the core waits for them without
@@ -200,8 +202,8 @@ named here exists yet, so each is marked planned.
      - A noc reset, as seen in clk_core, aborts every walk and every PPDU
        that waits for AXI data. They are marked aborted, their sessions'
        pending flags are cleared and their staging space is released.
-     - resets run, with a noc reset during a walk and during a PPDU's fetch
-       (planned)
+     - reset_core run, with a noc reset during a PPDU's fetch, and a noc
+       reset during a walk (planned)
    * - C5
      - 52-byte MPDUs give 60-byte subframes. The payload takes four staging
        words, the last holding 4 bytes, so four reads give 60 bytes and the
@@ -210,8 +212,8 @@ named here exists yet, so each is marked planned.
      - Two consecutive staging words (in different banks) are read in each
        cycle and aligned to output words before the CRC, and one MPDU's end
        and the next one's start are folded into the same cycle.
-     - workload run with 52-byte MPDUs and with every length whose last word
-       holds 1 to 4 bytes, figure at 16 (planned)
+     - workload run with runs of 52-byte MPDUs and every length remainder
+       modulo 16, figure at 16
    * - C6
      - ``rst_core_n`` is asserted asynchronously just before a clk_core edge
        and drops ``ba_ready`` inside the setup window of the MAC, which is
@@ -220,5 +222,6 @@ named here exists yet, so each is marked planned.
      - Both edges of every reset are synchronized into each domain that uses
        it. The port's valid and ready and the logic behind them are reset
        from the same registered signal, so they change at one clock edge.
-     - resets run, asserting each reset at a random phase and counting
-       transfers on both sides (planned), and signoff crossings
+     - reset_core and reset_phy runs, asserting each reset at a random phase
+       and checking that no transfer completes while a port is in reset, and
+       signoff crossings (planned)

@@ -421,7 +421,8 @@ only, high while CQ_COUNT is not zero), 4 BA_STALE, 5 TXOP_DISCARD,
 clk_apb cycles.
 
 Every core register resets to 0 with the core, except IRQ_ENABLE bit 7, which
-resets to 1, so that the end of a core reset raises ``irq``. Software sets
+resets to 1, and IRQ_STATUS bit 7 (CORE_RESET), which is set as the reset
+ends, so that the end of a core reset raises ``irq``. Software sets
 CONTROL.ENABLE after it has written the tables. The counters wrap modulo 2^32.
 
 ERROR_INFO: bit 31 payload (1) or descriptor (0), bits 29:28 radio (3 for a
@@ -511,6 +512,9 @@ core       Clears the scheduler's summary and exclusions, every session and
            The far side of each crossing is held in reset with it: the AXI
            manager stops issuing and discards the beats of bursts already
            issued, and the APB side completes core accesses with PSLVERR.
+           The AXI manager itself runs on clk_noc: an address already
+           offered stays on the port until ``axi_arready``, as AXI requires,
+           and ``axi_rready`` stays high so that the dead beats drain.
            Each PHY port, whose own domain keeps running, drops the words
            left in its FIFO and ends a PPDU in progress with one more beat
            that has ``PFX_last`` and ``PFX_abort`` high (and waits for
@@ -535,9 +539,10 @@ phyN       Resets the radio's PHY port and the core side of its PHY FIFO. The
            words are all in the PHY FIFO is lost as well. TXOP starts for the radio
            are discarded and counted until the reset ends.
 apb        Resets the APB slave, TABLE_SELECT and TABLE_DATA. A core access in
-           progress is abandoned. A table access that clk_core has already
-           started when the reset reaches it still completes there, and any
-           other has no effect on the tables.
+           progress is abandoned. A core access that clk_core has already
+           started when the reset reaches it still completes there (a
+           CQ_DATA read still pops its entry, which is then lost), and any
+           other has no effect.
 =========  ====================================================================
 
 After any reset ends, an access on any port in the first cycle waits for the

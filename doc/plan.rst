@@ -40,9 +40,10 @@ design has no clock gates.
 Unit interfaces
 ---------------
 
-All signals below are on clk_core unless stated. A valid/ready pair
-transfers when both are high at a rising edge. Radios are indexed 0 (2.4 GHz),
-1 (5 GHz) and 2 (6 GHz); per-radio signals are vectors indexed by radio.
+All signals below are on clk_core unless stated, and are connected by
+``txagg`` as listed. A valid/ready pair transfers when both are high at a
+rising edge. Radios are indexed 0 (2.4 GHz), 1 (5 GHz) and 2 (6 GHz), and
+per-radio signals are vectors indexed by radio.
 
 Resets in clk_core
 ~~~~~~~~~~~~~~~~~~
@@ -52,10 +53,23 @@ edges, used as a synchronous reset. ``phy_reset[2:0]`` is high while a PHY
 domain is in reset, and ``noc_reset`` while clk_noc is, both synchronized into
 clk_core.
 
+================  ===============================================================
+Signal            Units
+================  ===============================================================
+phy_reset         scheduler, fetcher, framing stream, PHY ports
+noc_reset         fetcher, packer, framing stream
+================  ===============================================================
+
+The fetcher also takes the clk_noc reset and the core and PHY resets
+synchronized into clk_noc. Each PHY port takes its radio's reset and the core
+reset synchronized into its radio's clock, and the registers take the APB and
+core resets synchronized into clk_apb and clk_core.
+
 TXOP queue to scheduler
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The scheduler owns the ``txop_`` port and its four-entry queue.
+The scheduler owns the ``txop_`` port and its four-entry queue, and takes
+``control_enable`` from the registers.
 
 Scheduler to packer (grant)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -135,6 +149,7 @@ mpdu_ready          1      f>p
 mpdu_radio          2      p>f
 mpdu_desc_addr      36     p>f  its descriptor's address bits 39:4
 mpdu_sn             12     p>f
+mpdu_tid            9      p>f  the MPDU's TID index, for ERROR_INFO
 mpdu_last           1      p>f  last MPDU of the PPDU
 ==================  =====  ===  ====================================================
 
@@ -151,6 +166,9 @@ ppdu_header        128    the header word as sent on the PHY port
 ppdu_session       6      for the abort notice
 =================  =====  ===================================================
 
+The fetcher watches this transfer. It takes ``ppdu_valid``, ``ppdu_ready``,
+``ppdu_radio`` and, as ``ppdu_count``, the header's MPDU count in bits 39:32.
+
 Fetcher to staging and framing stream
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -158,21 +176,26 @@ Fetcher to staging and framing stream
 Signal                Width   Dir  Meaning
 ====================  ======  ===  =================================================
 stage_wr_valid        1       f>s  one payload word
-stage_wr_ready        1       s>f  low while a stream read holds the bank
+stage_wr_ready        1       s>f  low while staging's two-entry write buffer is
+                                   full
 stage_wr_addr         10      f>s  staging word address
 stage_wr_data         128     f>s
 info_valid[r]         3       f>x  descriptor re-read of the next MPDU of radio r
 info_ready[r]         3       x>f
 info_data[r]          28x3    f>x  {last, desc_error, sn[11:0], len[13:0]}
-staged[r]             3       f>x  one word of radio r was written to staging
-end_valid[r]          3       f>x  the last word of an MPDU of radio r was staged
+end_valid[r]          3       f>x  staging took the last word of an MPDU of radio r
 end_error[r]          3       f>x  that MPDU had an error beat
-release[r]            2x3     x>f  words of radio r that the stream has read (0 to 2)
+release_words[r]      2x3     x>f  words of radio r that the stream has read (0 to 2)
+settled[r]            3       f>x  radio r's fetch can get no further ahead, so
+                                   its next PPDU may start
 ====================  ======  ===  =================================================
 
 Staging regions: radio 2 uses words 0 to 511, radio 1 words 512 to 767, and
 radio 0 words 768 to 1,023. Each region is a ring. An MPDU's payload starts on
 a new word. After a descriptor error no more entries follow for that PPDU.
+The fetcher's ``staged[r]`` output, a pulse for every word that staging
+takes, is left open, because the stream counts readable words from
+``written``.
 
 Framing stream and staging
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -183,6 +206,7 @@ Signal            Width    Dir  Meaning
 rd_valid[1:0]     2        x>s  up to two reads in one cycle, to different banks
 rd_addr[1:0]      10x2     x>s
 rd_data[1:0]      128x2    s>x  two cycles after the request
+written[r]        3        s>x  a word of radio r reached its bank
 ================  =======  ===  ====================================================
 
 The bank of a word is its address modulo 4.
@@ -199,6 +223,7 @@ fifo_first[r]      3        x>p  header word
 fifo_last[r]       3        x>p  last word of the PPDU
 fifo_abort[r]      3        x>p  with last: the PPDU is void
 fifo_free[r]       7x3      p>x  free entries as the core side counts them
+fifo_done[r]       3        p>x  a PPDU of radio r ended on its PHY port
 =================  =======  ===  =================================================
 
 Window manager to scheduler
@@ -220,28 +245,48 @@ PPDU ends aborted or is lost to a reset.
 Registers and the core units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-================  =====  ==============================================================
-Signal            Width  Meaning
-================  =====  ==============================================================
-table_valid       1      a table access, held until its acknowledge
-table_write       1
-table_select      2      0 TID_STATE, 1 HEAD (scheduler), 2 STATION (packer),
-                         3 SESSION (window manager)
-table_index       10
-table_wdata       128
-table_ack_*       1      from the owning unit, one cycle
-table_rdata_*     128
-control_enable    1      CONTROL.ENABLE
-station_write     1      a STATION entry was written (ends unfittable flags)
-station_index     6
-================  =====  ==============================================================
+==================  =====  ==============================================================
+Signal              Width  Meaning
+==================  =====  ==============================================================
+table_valid         1      a table access, held until its acknowledge
+table_write         1
+table_select        2      0 TID_STATE, 1 HEAD (scheduler), 2 STATION (packer),
+                           3 SESSION (window manager)
+table_index         10     the window manager takes bits 5:0
+table_wdata         128    the window manager takes bits 15:0
+table_ack_sched     1      from the scheduler, one cycle
+table_rdata_sched   128
+table_ack_pack      1      from the packer, one cycle
+table_rdata_pack    128
+table_ack_window    1      from the window manager, one cycle
+table_rdata_window  128
+control_enable      1      CONTROL.ENABLE, to the scheduler
+station_write       1      a STATION entry was written (ends unfittable flags)
+station_index       6
+==================  =====  ==============================================================
 
-Events into the registers' core side, each a one-cycle pulse:
-``event_word`` and ``event_demand`` (stream), ``event_stale`` (window),
-``event_discard`` and ``event_unfit`` with ``unfit_tid`` (scheduler),
-``event_desc_error`` and ``event_payload_error`` with ``error_info`` (fetcher and
-packer), ``event_abort`` (stream). The window manager pushes completion entries
-with ``cq_valid``, ``cq_ready`` and ``cq_entry[31:0]`` in the CQ_DATA format.
+Events into the registers' core side are one-cycle pulses.
+
+======================================  ==========  ==============================
+Signal at the registers                 From        Register
+======================================  ==========  ==============================
+event_word                              stream      STREAM_WORDS
+event_demand                            stream      DEMAND_CYCLES
+event_abort                             stream      PPDU_ABORT
+event_stale                             window      BA_STALE_COUNT, BA_STALE
+event_discard                           scheduler   TXOP_DISCARD_COUNT,
+                                                    TXOP_DISCARD
+event_unfit, unfit_tid                  scheduler   UNFIT, UNFIT_TID
+event_desc_error, event_payload_error,  fetcher     DESC_ERROR, PAYLOAD_ERROR,
+error_info                                          ERROR_INFO
+pack_desc_error, pack_error_info        packer      DESC_ERROR, ERROR_INFO
+======================================  ==========  ==============================
+
+The packer's ``event_desc_error`` and ``error_info`` reach the registers as
+``pack_desc_error`` and ``pack_error_info``, and the fetcher's ERROR_INFO is
+kept when both come in one cycle. The window manager pushes completion
+entries with ``cq_valid``, ``cq_ready`` and ``cq_entry[31:0]`` in the CQ_DATA
+format.
 
 Wrappers
 ~~~~~~~~
@@ -262,5 +307,18 @@ and ``read_data``, with the same read timing on ``read_clk``.
 ``rst_in_n``, ``test_mode`` and ``rst_out_n``: both edges of ``rst_in_n`` are
 synchronized by two flops, and in test mode the output is held high
 (released).
+
+Unit documents
+~~~~~~~~~~~~~~
+
+Each unit is described in a document of its own:
+
+* ``unit_fetch.rst``: fetcher, its crossings and the receive DMA pipe
+* ``unit_sched.rst``: scheduler
+* ``unit_pack.rst``: packer
+* ``unit_window.rst``: window manager
+* ``unit_frame.rst``: payload staging and framing stream
+* ``unit_phy_port.rst``: PHY ports
+* ``unit_regs.rst``: registers
 
 .. include:: physical.rst

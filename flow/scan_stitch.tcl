@@ -51,7 +51,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
 # A first synchronizer stage must not end a chain or a domain's stretch of it, since its output would then reach a
 # port or a latch that no scan mux holds in functional mode. It changes places with the nearest other flop of its stretch.
-proc first_stage {inst} { regexp {\.meta_q(\[[0-9]+\])?\$} [$inst getName] }
+# Bus bits come with escaped brackets in the database.
+proc first_stage {inst} { regexp {\.meta_q(\\?\[[0-9]+\\?\])?\$} [$inst getName] }
 set reordered {}
 foreach members $chains {
   set count [llength $members]

@@ -246,7 +246,6 @@ module txagg #(
   logic [2:0]     info_valid;
   logic [2:0]     info_ready;
   logic [83:0]    info_data;
-  logic [2:0]     staged;
   logic [2:0]     end_valid;
   logic [2:0]     end_error;
   logic [5:0]     release_words;
@@ -347,7 +346,6 @@ module txagg #(
     .info_valid          (info_valid),
     .info_ready          (info_ready),
     .info_data           (info_data),
-    .staged              (staged),
     .end_valid           (end_valid),
     .end_error           (end_error),
     .release_words       (release_words),

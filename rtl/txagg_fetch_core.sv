@@ -28,7 +28,6 @@ module txagg_fetch_core (
   output logic [2:0]   info_valid,
   input  logic [2:0]   info_ready,
   output logic [83:0]  info_data,
-  output logic [2:0]   staged,
   output logic [2:0]   end_valid,
   output logic [2:0]   end_error,
   input  logic [5:0]   release_words,
@@ -237,9 +236,8 @@ module txagg_fetch_core (
 
   always_comb begin
     for (int r = 0; r < 3; r++) begin
-      staged[r] = stage_done & (stage_radio_q == 2'(r));
-      end_valid[r] = staged[r] & stage_end_q;
-      end_error[r] = staged[r] & stage_end_q & stage_end_error_q;
+      end_valid[r] = stage_done & (stage_radio_q == 2'(r)) & stage_end_q;
+      end_error[r] = stage_done & (stage_radio_q == 2'(r)) & stage_end_q & stage_end_error_q;
     end
   end
 

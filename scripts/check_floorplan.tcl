@@ -302,7 +302,7 @@ proc check_chains {block} {
         if {[lsearch $scan_domain_order $domain] < [lsearch $scan_domain_order $previous_domain]} {
           fail "chain $chain goes back from $previous_domain to $domain"
         }
-        if {[regexp {\.meta_q(\[[0-9]+\])?\$} $previous_flop]} { fail "chain $chain leaves $previous_domain on the first synchronizer stage $previous_flop" }
+        if {[regexp {\.meta_q(\\?\[[0-9]+\\?\])?\$} $previous_flop]} { fail "chain $chain leaves $previous_domain on the first synchronizer stage $previous_flop" }
       } elseif {[info exists latch]} {
         fail "chain $chain has a lockup latch inside $domain before [$inst getName]"
       }
@@ -313,7 +313,7 @@ proc check_chains {block} {
       set net [[$inst findITerm QN] getNet]
       if {$net eq "NULL"} { fail "flop [$inst getName] in chain $chain has an open output"; break }
     }
-    if {[regexp {\.meta_q(\[[0-9]+\])?\$} $previous_flop]} { fail "chain $chain ends on the first synchronizer stage $previous_flop" }
+    if {[regexp {\.meta_q(\\?\[[0-9]+\\?\])?\$} $previous_flop]} { fail "chain $chain ends on the first synchronizer stage $previous_flop" }
     lappend lengths $length
   }
   set reset_synchronizers {}

@@ -50,6 +50,16 @@ stage = "layout"
 reason = "the flops become scan flops after the floorplan and are stitched into chains after the first global placement"
 
 [[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]"]
+reason = "every burst starts on a 16-byte beat, so the byte offset of the AXI address is zero"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rresp[0]"]
+reason = "the manager issues no exclusive access, so EXOKAY never comes, and SLVERR and DECERR are both taken as an error by bit 1"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches, clocked by the domain before, wherever a scan chain changes clock domain"
@@ -60,12 +70,6 @@ scheme = "reset"
 from = ["rst_core_n", "rst_noc_n", "rst_phy6_n", "rst_phy5_n", "rst_phy2_n", "rst_apb_n"]
 modes = ["func"]
 reason = "every reset port is asserted at any time and released through a two-flop synchronizer in each domain that it reaches"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_noc_n", "rst_phy6_n", "rst_phy5_n", "rst_phy2_n", "rst_apb_n"]
-modes = ["shift"]
-reason = "in shift mode test_mode holds every synchronized reset released, and the tester holds the reset ports high"
 
 [[crossing]]
 scheme = "static"
@@ -79,7 +83,7 @@ reason = "Gray-coded pointers of the fabric FIFO, the PHY FIFOs and the flop FIF
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rst_*.sync_q"]
+from = ["u_rst_*.sync_q", "g_phy_reset[*].u_rst_core_phy.sync_q", "g_phy_reset[*].u_rst_noc_phy.sync_q", "g_phy_reset[*].u_rst_phy.sync_q", "g_phy_reset[*].u_rst_phy_core.sync_q"]
 reason = "the synchronized reset of one side of a FIFO, seen by the other side so that both pointers clear together"
 
 [[crossing]]
