@@ -137,7 +137,8 @@ module txagg_regs_apb (
   assign req_table_data = table_data_q;
 
   // completion; core registers fail at once while the core is in reset
-  assign pready = rst_n & access & (local_q | bad_q | (core_q & (done_q | ~core_rst_n)));
+  // PREADY and PSLVERR come from flops alone, so that no path runs from an APB input to an APB output
+  assign pready = rst_n & decoded_q & (local_q | bad_q | (core_q & (done_q | ~core_rst_n)));
   assign pslverr = pready & (bad_q | (core_q & (~core_rst_n | done_error_q)));
   assign prdata = rdata_q;
 
