@@ -589,7 +589,11 @@ module txagg_window (
           end
         end
         if (advance) begin
-          work[64*lane +: 64] <= lane_new;
+          for (int index = 0; index < 4; index++) begin
+            if (lane == 2'(index)) begin
+              work[64*index +: 64] <= lane_new;
+            end
+          end
           granule <= granule + 6'd1;
           remaining <= remaining - 5'd1;
           first_lane <= 1'b0;
