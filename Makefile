@@ -9,24 +9,42 @@ design = python3 -c 'import json, sys; d = json.load(open("design.json")); print
 RTL_FILES := $(shell $(call design,d["files"]))
 BENCH_TOP := $(shell $(call design,[d["bench"]["top"]]))
 BENCH_FILES := $(shell $(call design,d["bench"]["files"]))
-MODEL_FILES := $(foreach macro,$(shell $(call design,d["macros"])),tb/macros/$(macro).sv) $(wildcard tb/cells/*.sv)
+MODEL_FILES := $(foreach macro,$(shell $(call design,d["macros"])),tb/macros/$(macro).sv) 
 
 include tools/tools.mk
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 
 synth_inputs = $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
 floorplan_inputs = $(BUILD)/synth/txagg.v constraints/func.sdc flow/settings.tcl flow/clock_trace.tcl \
   flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl tools/tools.mk
 place_inputs = $(BUILD)/floorplan/txagg.odb constraints/func.sdc flow/settings.tcl flow/clock_trace.tcl \
   flow/place.tcl flow/scan_stitch.tcl tools/tools.mk
+cts_inputs = $(BUILD)/place/txagg.odb constraints/func.sdc flow/settings.tcl flow/cts.tcl tools/tools.mk
+route_inputs = $(BUILD)/cts/txagg.odb constraints/func.sdc flow/settings.tcl flow/route.tcl tools/tools.mk
+eco_inputs = $(BUILD)/route/txagg.odb constraints/func.sdc flow/settings.tcl flow/eco.tcl tools/tools.mk
+finish_inputs = $(BUILD)/eco/txagg.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/finish.tcl \
+  tools/tools.mk
+gds_inputs = $(BUILD)/final/txagg.def flow/gds.py
+views_inputs = $(BUILD)/final/txagg.def $(BUILD)/place/scan_chains.txt constraints/func.sdc constraints/shift.sdc \
+  flow/settings.tcl flow/views.tcl tools/tools.mk
+picture_inputs = $(BUILD)/final/txagg.def flow/settings.tcl flow/picture.tcl
 
-.PHONY: all synth floorplan place check-floorplan bump-sources model sim clean FORCE
+.PHONY: all synth floorplan place cts route eco finish gds views picture check-floorplan equiv xcheck ci ci-function ci-layout bump-sources model sim \
+  clean FORCE
 
 all: place
 
 synth: $(BUILD)/synth/txagg.v
 floorplan: $(BUILD)/floorplan/txagg.odb
 place: $(BUILD)/place/txagg.odb
+cts: $(BUILD)/cts/txagg.odb
+route: $(BUILD)/route/txagg.odb
+eco: $(BUILD)/eco/txagg.odb
+finish: $(BUILD)/final/txagg.def
+gds: $(BUILD)/final/txagg.gds
+views: $(BUILD)/views/txagg.lef
+picture: doc/layout.png
 
 # content hashes
 $(BUILD)/hash/%.sha256: FORCE
@@ -35,6 +53,11 @@ $(BUILD)/hash/%.sha256: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(BUILD)/hash/floorplan.sha256: $(BUILD)/synth/txagg.v
 $(BUILD)/hash/place.sha256: $(BUILD)/floorplan/txagg.odb
+$(BUILD)/hash/cts.sha256: $(BUILD)/place/txagg.odb
+$(BUILD)/hash/route.sha256: $(BUILD)/cts/txagg.odb
+$(BUILD)/hash/eco.sha256: $(BUILD)/route/txagg.odb
+$(BUILD)/hash/finish.sha256: $(BUILD)/eco/txagg.odb
+$(BUILD)/hash/gds.sha256 $(BUILD)/hash/views.sha256 $(BUILD)/hash/picture.sha256: $(BUILD)/final/txagg.def
 
 $(BUILD)/synth/txagg.v: $(BUILD)/hash/synth.sha256
 	@mkdir -p $(@D)
@@ -48,12 +71,96 @@ $(BUILD)/floorplan/txagg.odb: $(BUILD)/hash/floorplan.sha256
 
 $(BUILD)/place/txagg.odb: $(BUILD)/hash/place.sha256
 	@mkdir -p $(@D)
-	$(LAYOUT) flow/place.tcl > $(BUILD)/place/place.log 2>&1 || (tail -20 $(BUILD)/place/place.log; exit 1)
+	$(LAYOUT) flow/place.tcl > $(BUILD)/place/place.log 2>&1 \
+	  || (tail -20 $(BUILD)/place/place.log; rm -f $(BUILD)/place/txagg.odb $(BUILD)/place/txagg.def $(BUILD)/place/txagg.v; exit 1)
 	@cat $(BUILD)/place/figures.txt
 
+$(BUILD)/cts/txagg.odb: $(BUILD)/hash/cts.sha256
+	@mkdir -p $(@D)
+	$(LAYOUT) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1 || (tail -20 $(BUILD)/cts/cts.log; exit 1)
+	@cat $(BUILD)/cts/clocks.txt $(BUILD)/cts/figures.txt
+
+# global route, repair and detailed route; the stage stops after the global route if that overflows
+$(BUILD)/route/txagg.odb: $(BUILD)/hash/route.sha256
+	@mkdir -p $(@D)
+	$(LAYOUT) flow/route.tcl > $(BUILD)/route/route.log 2>&1 || (tail -20 $(BUILD)/route/route.log; exit 1)
+	@cat $(BUILD)/route/figures.txt
+
+$(BUILD)/eco/txagg.odb: $(BUILD)/hash/eco.sha256
+	@mkdir -p $(@D)
+	$(LAYOUT) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || (tail -20 $(BUILD)/eco/eco.log; exit 1)
+	@cat $(BUILD)/eco/figures.txt
+
+# the final layout, netlist and parasitics, timed in each mode
+$(BUILD)/final/txagg.odb $(BUILD)/final/txagg.v $(BUILD)/final/txagg.spef: $(BUILD)/final/txagg.def
+$(BUILD)/final/txagg.def: $(BUILD)/hash/finish.sha256
+	@mkdir -p $(@D)
+	$(LAYOUT) flow/finish.tcl > $(BUILD)/final/finish_func.log 2>&1 || (tail -20 $(BUILD)/final/finish_func.log; exit 1)
+	MODE=shift $(LAYOUT) flow/finish.tcl > $(BUILD)/final/finish_shift.log 2>&1 || (tail -20 $(BUILD)/final/finish_shift.log; exit 1)
+	@cat $(BUILD)/final/figures_func.txt $(BUILD)/final/figures_shift.txt
+
+$(BUILD)/final/txagg.gds: $(BUILD)/hash/gds.sha256
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(BUILD)/final/txagg.def -rd gds_file=$@ > $(BUILD)/final/gds.log 2>&1 \
+	  || (tail -20 $(BUILD)/final/gds.log; exit 1)
+	@tail -1 $(BUILD)/final/gds.log
+
+# hand-off views, one session for each corner and mode
+$(BUILD)/views/txagg.lef: $(BUILD)/hash/views.sha256
+	@mkdir -p $(@D)
+	CORNER=slow MODE=func $(LAYOUT) flow/views.tcl > $(BUILD)/views/slow_func.log 2>&1 || (tail -20 $(BUILD)/views/slow_func.log; exit 1)
+	CORNER=fast MODE=func $(LAYOUT) flow/views.tcl > $(BUILD)/views/fast_func.log 2>&1 || (tail -20 $(BUILD)/views/fast_func.log; exit 1)
+	CORNER=slow MODE=shift $(LAYOUT) flow/views.tcl > $(BUILD)/views/slow_shift.log 2>&1 || (tail -20 $(BUILD)/views/slow_shift.log; exit 1)
+
+doc/layout.png: $(BUILD)/hash/picture.sha256
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD) $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1 \
+	  || (tail -20 $(BUILD)/final/picture.log; exit 1)
+
 check-floorplan: $(BUILD)/place/txagg.odb
-	LAYOUT=$(BUILD)/place/txagg.def $(OPENROAD) -exit scripts/check_floorplan.tcl > $(BUILD)/place/check_floorplan.log 2>&1; \
+	LAYOUT=$(BUILD)/place/txagg.def BUILD_DIR=$(BUILD) $(OPENROAD) -exit scripts/check_floorplan.tcl > $(BUILD)/place/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E "MISS|^outline|^scan|check_floorplan" $(BUILD)/place/check_floorplan.log; exit $$status
+
+# the scan-stitched netlist of placement against the RTL, in functional mode
+equiv: $(BUILD)/place/txagg.odb
+	@mkdir -p $(BUILD)/equiv
+	$(EQUIVALENCE) > $(BUILD)/equiv/equiv.log 2>&1; status=$$?; tail -1 $(BUILD)/equiv/equiv.log; exit $$status
+
+# every control output known from reset on; XCHECK_ARGS=+no_reset must fail
+xcheck:
+	@mkdir -p $(BUILD)/xcheck
+	$(XCHECK) > $(BUILD)/xcheck/xcheck.log 2>&1; status=$$?; grep -E "XCHECK|ERROR" $(BUILD)/xcheck/xcheck.log | head -20; \
+	  grep -q "XCHECK PASS" $(BUILD)/xcheck/xcheck.log && exit $$status; exit 1
+
+# landing checks
+# Each step runs even when an earlier one failed, with its own log in BUILD/ci, and the last line counts the results.
+# The steps after placement take the placed database as it is, so that a failed placement is not run twice.
+# The checks of function run beside the layout steps, with their own share of the cores.
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+FUNCTION_THREADS ?= 6
+ci_placed = -o $(BUILD)/place/txagg.odb
+ci_function = signoff run signoff/txagg.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_THREADS) --out $(BUILD)/signoff/ci-function
+ci_early = signoff run signoff/txagg.toml --early $(BUILD)/place/txagg.def -j $(THREADS) --out $(BUILD)/signoff/ci-early
+define ci_step
+	@start=$$(date +%s); if $(2) > $(BUILD)/ci/$(1).log 2>&1; then result=passed; else result=failed; fi; \
+	  echo "$(1) $$result in $$(( $$(date +%s) - start )) s" >> $(BUILD)/ci/steps.txt; \
+	  if [ $$result = failed ]; then tail -15 $(BUILD)/ci/$(1).log; fi; tail -1 $(BUILD)/ci/steps.txt
+endef
+
+ci:
+	@mkdir -p $(BUILD)/ci
+	@rm -f $(BUILD)/ci/steps.txt
+	@$(MAKE) --no-print-directory -j 2 ci-function ci-layout
+	@passed=$$(grep -c " passed in " $(BUILD)/ci/steps.txt); failed=$$(grep -c " failed in " $(BUILD)/ci/steps.txt); \
+	  echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci/summary.txt; [ $$failed -eq 0 ]
+
+ci-function:
+	$(call ci_step,function,$(ci_function))
+
+ci-layout:
+	$(call ci_step,xcheck,$(MAKE) --no-print-directory xcheck)
+	$(call ci_step,place,$(MAKE) --no-print-directory place)
+	$(call ci_step,equiv,$(MAKE) --no-print-directory $(ci_placed) equiv)
+	$(call ci_step,early,$(ci_early))
+	$(call ci_step,floorplan,$(MAKE) --no-print-directory $(ci_placed) check-floorplan)
 
 # the [power] sources of signoff/txagg.toml, from the floorplan's M9 straps
 bump-sources: $(BUILD)/floorplan/txagg.odb
@@ -67,6 +174,32 @@ sim:
 	$(SIMULATE)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/hash $(BUILD)/sim
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final \
+	  $(BUILD)/views $(BUILD)/hash $(BUILD)/sim
 
 FORCE:
+
+# chain order, cell shares and clock tree of a layout, and a shift through the chains of its netlist
+# DEF is the layout checked and NETLIST its netlist; the clock figures are skipped on the placed layout only.
+DEF ?= $(BUILD)/place/txagg.def
+NETLIST ?= $(BUILD)/place/txagg.v
+SCAN_ORDER ?= $(BUILD)/scan/chain_order.txt
+own_check = LAYOUT=$(DEF) ORDER=$(SCAN_ORDER) BUILD_DIR=$(BUILD) $(OPENROAD) -exit scripts/$(1).tcl > $(BUILD)/own-checks/$(1).log 2>&1; \
+  status=$$?; grep -E "^(MISS|chain |scan:|cells:|standard|delay|hold|slvt|utilization|slow|fast|clocks:|$(1):)" \
+  $(BUILD)/own-checks/$(1).log | head -60; exit $$status
+
+.PHONY: own-checks check-chains cell-shares clock-report scan-sim
+own-checks:
+	@mkdir -p $(BUILD)/own-checks
+	@$(if $(filter $(BUILD)/place/txagg.def,$(DEF)),echo "own-checks: $(DEF) is the placed layout and has no clock tree to report";)
+	@status=0; for step in check-chains cell-shares $(if $(filter $(BUILD)/place/txagg.def,$(DEF)),,clock-report); do \
+	  $(MAKE) --no-print-directory $$step || status=1; done; exit $$status
+check-chains cell-shares clock-report:
+	@mkdir -p $(BUILD)/own-checks
+	@$(call own_check,$(subst -,_,$@))
+
+scan-sim:
+	@mkdir -p $(BUILD)/scan
+	python3 scripts/scan_bench.py $(SCAN_ORDER) $(BUILD)/scan
+	$(SCAN_SIM) > $(BUILD)/scan/scan_sim.log 2>&1; status=$$?; grep -iE "^SCAN|error" $(BUILD)/scan/scan_sim.log | head -20; \
+	  grep -q "SCAN PASS" $(BUILD)/scan/scan_sim.log && exit $$status; exit 1

@@ -106,12 +106,16 @@ set corridor_x0 [expr {$x0 + $edge_clearance + 3 * 2 * $bank_width + 2 * $pin_ch
 set corridor_x1 [expr {$corridor_x0 + $corridor_width}]
 set west_column [expr {$x1 - 2 * $bitmap_width - $pin_channel}]
 set east_column [expr {$x1 - $bitmap_width}]
-set bitmaps_y0 [expr {$y1 - 2 * $bitmap_height}]
+set bitmaps_y0 [expr {$y1 - 2 * $bitmap_height - $stack_gap}]
 set pair_width [expr {2 * $phy_width + $phy_channel}]
 set phy_x0 [expr {$x1 - $edge_clearance - 3 * $pair_width}]
 if {$phy_x0 < $corridor_x1 || $west_column < $corridor_x1 || $bitmaps_y0 < $y0 + $phy_height + $pin_channel} {
   error "floorplan: the east groups do not fit beside the corridor in a core of $core_width x $core_height um"
 }
+
+# place_macro puts the pins on the nearest track of their layer (M4), which can carry a macro set flush with the north
+# edge past the core. The north groups are therefore set half a track pitch lower, so that they round down.
+set north_edge [expr {$y1 - [[[ord::get_db_tech] findLayer M4] getPitch] / 2.0 / $dbu}]
 
 # south row: staging and head banks in back-to-back pairs, the outer pins facing west and east
 set x [expr {$x0 + $edge_clearance}]
@@ -122,21 +126,21 @@ foreach {west east} [concat $staging $head] {
 }
 
 # west edge: the fabric FIFO in the north-west corner, pins east
-place_macro -macro_name [lindex $fabric 0] -location [list $x0 [expr {$y1 - $fabric_height}]] -orientation MY
-place_macro -macro_name [lindex $fabric 1] -location [list $x0 [expr {$y1 - 2 * $fabric_height}]] -orientation MY
+place_macro -macro_name [lindex $fabric 0] -location [list $x0 [expr {$north_edge - $fabric_height}]] -orientation MY
+place_macro -macro_name [lindex $fabric 1] -location [list $x0 [expr {$north_edge - 2 * $fabric_height - $stack_gap}]] -orientation MY
 
 # north edge, west side: TID state pair facing each other, the station table back to back with the second
 set x [expr {$x0 + $fabric_width + $pin_channel}]
-place_macro -macro_name [lindex $tid_state 0] -location [list $x [expr {$y1 - $tid_height}]] -orientation MY
+place_macro -macro_name [lindex $tid_state 0] -location [list $x [expr {$north_edge - $tid_height}]] -orientation MY
 set x [expr {$x + $tid_width + $pin_channel}]
-place_macro -macro_name [lindex $tid_state 1] -location [list $x [expr {$y1 - $tid_height}]] -orientation R0
+place_macro -macro_name [lindex $tid_state 1] -location [list $x [expr {$north_edge - $tid_height}]] -orientation R0
 set x [expr {$x + $tid_width}]
-place_macro -macro_name [lindex $station 0] -location [list $x [expr {$y1 - $station_height}]] -orientation MY
+place_macro -macro_name [lindex $station 0] -location [list $x [expr {$north_edge - $station_height}]] -orientation MY
 set north_x1 [expr {$x + $station_width}]
 
 # north-east: block-ack bitmaps 2 x 2, the columns facing each other across the window manager
 foreach {west east} $bitmaps row {1 2} {
-  set y [expr {$y1 - $row * $bitmap_height}]
+  set y [expr {$north_edge - $row * $bitmap_height - ($row - 1) * $stack_gap}]
   place_macro -macro_name $west -location [list $west_column $y] -orientation MY
   place_macro -macro_name $east -location [list $east_column $y] -orientation R0
 }

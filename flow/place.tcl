@@ -10,13 +10,83 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # clock wires are estimated on M5, whose resistance is well under the platform's average
 set_wire_rc -clock -layer M5
 
+# landing checks print every fault and then stop the run
+proc stop_on_faults {what faults} {
+  if {![llength $faults]} {
+    puts "place: no $what"
+    return
+  }
+  foreach fault $faults { puts "place: $what: $fault" }
+  error "place: [llength $faults] faults of $what"
+}
+
+# macros
+# They are fixed from the floorplan on, so they are held to the plan before placement: inside the core, R0 or MY,
+# apart from one another, and with their pins on the routing tracks of their layers, as place_macro puts them.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set macro_faults {}
+set macro_boxes {}
+set track_steps {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {[$inst getOrient] ni {R0 MY}} { lappend macro_faults "$name is [$inst getOrient], not R0 or MY" }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend macro_faults "$name leaves the core"
+  }
+  foreach {other other_box} $macro_boxes {
+    if {min([$box xMax], [lindex $other_box 2]) > max([$box xMin], [lindex $other_box 0])
+        && min([$box yMax], [lindex $other_box 3]) > max([$box yMin], [lindex $other_box 1])} {
+      lappend macro_faults "$name overlaps $other"
+    }
+  }
+  lappend macro_boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+    if {![dict exists $track_steps [$layer getName]]} {
+      set grid [$block findTrackGrid $layer]
+      set tracks [expr {[$layer getDirection] eq "HORIZONTAL" ? [$grid getGridY] : [$grid getGridX]}]
+      dict set track_steps [$layer getName] [list [lindex $tracks 0] [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
+    }
+    lassign [dict get $track_steps [$layer getName]] origin step
+    set pin [$iterm getBBox]
+    set twice_centre [expr {[$layer getDirection] eq "HORIZONTAL" ? [$pin yMin] + [$pin yMax] : [$pin xMin] + [$pin xMax]}]
+    if {($twice_centre - 2 * $origin) % (2 * $step)} {
+      lappend macro_faults "$name has pin [$mterm getName] off the [$layer getName] tracks"
+      break
+    }
+  }
+}
+if {[dict size $macro_boxes] != 21} { lappend macro_faults "[dict size $macro_boxes] macros, planned 21" }
+stop_on_faults "illegal macros" $macro_faults
+
 # first global placement
 global_placement -timing_driven -density $place_density
 
 # scan chains
-# The constraints are read again because their exceptions name the lockup latches that stitching adds.
+# The constraints are read again because their exceptions name the lockup latches that stitching adds, and this
+# last read must find every object that they name.
 source flow/scan_stitch.tcl
-read_sdc constraints/func.sdc
+tee -variable sdc_messages { read_sdc constraints/func.sdc }
+stop_on_faults "constraints that match nothing" \
+  [lsearch -all -inline -regexp [split $sdc_messages \n] {not found|no valid objects|does nothing}]
+
+# unconstrained endpoints in functional mode
+# check_setup also lists the endpoints reached only from ports without an input delay, the reset and scan inputs,
+# which their set_max_delay bounds. An endpoint passes when a max-delay path to it is found.
+tee -variable setup_messages -quiet { check_setup -verbose -unconstrained_endpoints }
+set unconstrained {}
+foreach line [split $setup_messages \n] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} continue
+  set endpoint [get_pins -quiet $name]
+  if {![llength $endpoint]} { set endpoint [get_ports -quiet $name] }
+  if {![llength $endpoint] || ![llength [find_timing_paths -to $endpoint -path_delay max]]} { lappend unconstrained $name }
+}
+stop_on_faults "unconstrained endpoints" $unconstrained
 
 # ports and electrical repair
 buffer_ports -inputs -outputs
@@ -30,8 +100,28 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
+# supplies
+# The lockup latches that stitching makes in the database have open supply pins until the connections are made again.
+global_connect
+set supply_faults {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set supply [dict get {POWER VDD GROUND VSS} $type]
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $supply} {
+      lappend supply_faults "[$inst getName]/[[$iterm getMTerm] getName] is not on $supply"
+    }
+  }
+}
+foreach supply {VDD VSS} {
+  if {[catch { check_power_grid -net $supply -error_file $build_dir/place/grid_$supply.rpt } connected] || !$connected} {
+    lappend supply_faults "$supply has unconnected shapes or terminals ($connected)"
+  }
+}
+stop_on_faults "unconnected supplies" $supply_faults
+
 # figures
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cells 0
 set slvt 0

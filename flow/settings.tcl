@@ -46,6 +46,9 @@ set core_margin 1.08
 # width and height of the core in um once the outline is frozen; empty while it follows synthesis
 set frozen_core {}
 set macro_halo 2.0
+# macros stacked in a column keep this gap: the lowest read-data pins of the upper one lie 48 nm above its edge,
+# and the router shorted them to the lower one's obstruction when the two abutted
+set stack_gap 1.08
 set edge_clearance 15.0
 set pin_channel 14.0
 set phy_channel 10.28

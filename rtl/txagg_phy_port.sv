@@ -69,8 +69,9 @@ module txagg_phy_port #(
   // beat output
   assign phy_valid = (word_valid_q | abort_beat_q) & phy_rst_n;
   assign phy_data = abort_beat_q ? 32'd0 : word_q[beat_q*32 +: 32];
-  assign phy_first = ~abort_beat_q & word_first_q & (beat_q == 2'd0);
-  assign phy_last = abort_beat_q | (word_last_q & (beat_q == 2'd3));
+  // the word's flags hold no value until the first word arrives, so they count only with a word held
+  assign phy_first = ~abort_beat_q & word_valid_q & word_first_q & (beat_q == 2'd0);
+  assign phy_last = abort_beat_q | (word_valid_q & word_last_q & (beat_q == 2'd3));
   assign phy_abort = abort_beat_q;
 
   assign take = phy_valid & phy_ready;

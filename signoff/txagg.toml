@@ -104,3 +104,6 @@ reason = "register and table words held steady between request and acknowledge o
 # supply feeds: a 16 um bump footprint on each rail every 50 um, fed at the M9 straps under it
 [power]
 mode = "func"
+# written by scripts/bump_sources.tcl from the floorplan's M9 straps
+sources.VDD = [["M9", 18.280, 19.000], ["M9", 18.280, 25.000], ["M9", 18.280, 31.000], ["M9", 29.080, 19.000], ["M9", 29.080, 25.000], ["M9", 29.080, 31.000], ["M9", 72.280, 19.000], ["M9", 72.280, 25.000], ["M9", 72.280, 31.000], ["M9", 126.280, 19.000], ["M9", 126.280, 25.000], ["M9", 126.280, 31.000], ["M9", 169.480, 19.000], ["M9", 169.480, 25.000], ["M9", 169.480, 31.000], ["M9", 180.280, 19.000], ["M9", 180.280, 25.000], ["M9", 180.280, 31.000], ["M9", 223.480, 19.000], ["M9", 223.480, 25.000], ["M9", 223.480, 31.000], ["M9", 277.480, 19.000], ["M9", 277.480, 25.000], ["M9", 277.480, 31.000], ["M9", 18.280, 69.000], ["M9", 18.280, 75.000], ["M9", 18.280, 81.000], ["M9", 29.080, 69.000], ["M9", 29.080, 75.000], ["M9", 29.080, 81.000], ["M9", 72.280, 69.000], ["M9", 72.280, 75.000], ["M9", 72.280, 81.000], ["M9", 126.280, 69.000], ["M9", 126.280, 75.000], ["M9", 126.280, 81.000], ["M9", 169.480, 69.000], ["M9", 169.480, 75.000], ["M9", 169.480, 81.000], ["M9", 180.280, 69.000], ["M9", 180.280, 75.000], ["M9", 180.280, 81.000], ["M9", 223.480, 69.000], ["M9", 223.480, 75.000], ["M9", 223.480, 81.000], ["M9", 277.480, 69.000], ["M9", 277.480, 75.000], ["M9", 277.480, 81.000], ["M9", 18.280, 119.000], ["M9", 18.280, 125.000], ["M9", 18.280, 131.000], ["M9", 29.080, 119.000], ["M9", 29.080, 125.000], ["M9", 29.080, 131.000], ["M9", 72.280, 119.000], ["M9", 72.280, 125.000], ["M9", 72.280, 131.000], ["M9", 126.280, 119.000], ["M9", 126.280, 125.000], ["M9", 126.280, 131.000], ["M9", 169.480, 119.000], ["M9", 169.480, 125.000], ["M9", 169.480, 131.000], ["M9", 180.280, 119.000], ["M9", 180.280, 125.000], ["M9", 180.280, 131.000], ["M9", 223.480, 119.000], ["M9", 223.480, 125.000], ["M9", 223.480, 131.000], ["M9", 277.480, 119.000], ["M9", 277.480, 125.000], ["M9", 277.480, 131.000], ["M9", 18.280, 169.000], ["M9", 18.280, 175.000], ["M9", 18.280, 181.000], ["M9", 29.080, 169.000], ["M9", 29.080, 175.000], ["M9", 29.080, 181.000], ["M9", 72.280, 169.000], ["M9", 72.280, 175.000], ["M9", 72.280, 181.000], ["M9", 126.280, 169.000], ["M9", 126.280, 175.000], ["M9", 126.280, 181.000], ["M9", 169.480, 169.000], ["M9", 169.480, 175.000], ["M9", 169.480, 181.000], ["M9", 180.280, 169.000], ["M9", 180.280, 175.000], ["M9", 180.280, 181.000], ["M9", 223.480, 169.000], ["M9", 223.480, 175.000], ["M9", 223.480, 181.000], ["M9", 277.480, 169.000], ["M9", 277.480, 175.000], ["M9", 277.480, 181.000]]
+sources.VSS = [["M9", 45.280, 19.000], ["M9", 45.280, 25.000], ["M9", 45.280, 31.000], ["M9", 56.080, 19.000], ["M9", 56.080, 25.000], ["M9", 56.080, 31.000], ["M9", 99.280, 19.000], ["M9", 99.280, 25.000], ["M9", 99.280, 31.000], ["M9", 142.480, 19.000], ["M9", 142.480, 25.000], ["M9", 142.480, 31.000], ["M9", 153.280, 19.000], ["M9", 153.280, 25.000], ["M9", 153.280, 31.000], ["M9", 196.480, 19.000], ["M9", 196.480, 25.000], ["M9", 196.480, 31.000], ["M9", 207.280, 19.000], ["M9", 207.280, 25.000], ["M9", 207.280, 31.000], ["M9", 250.480, 19.000], ["M9", 250.480, 25.000], ["M9", 250.480, 31.000], ["M9", 293.680, 19.000], ["M9", 293.680, 25.000], ["M9", 293.680, 31.000], ["M9", 304.480, 19.000], ["M9", 304.480, 25.000], ["M9", 304.480, 31.000], ["M9", 45.280, 69.000], ["M9", 45.280, 75.000], ["M9", 45.280, 81.000], ["M9", 56.080, 69.000], ["M9", 56.080, 75.000], ["M9", 56.080, 81.000], ["M9", 99.280, 69.000], ["M9", 99.280, 75.000], ["M9", 99.280, 81.000], ["M9", 142.480, 69.000], ["M9", 142.480, 75.000], ["M9", 142.480, 81.000], ["M9", 153.280, 69.000], ["M9", 153.280, 75.000], ["M9", 153.280, 81.000], ["M9", 196.480, 69.000], ["M9", 196.480, 75.000], ["M9", 196.480, 81.000], ["M9", 207.280, 69.000], ["M9", 207.280, 75.000], ["M9", 207.280, 81.000], ["M9", 250.480, 69.000], ["M9", 250.480, 75.000], ["M9", 250.480, 81.000], ["M9", 293.680, 69.000], ["M9", 293.680, 75.000], ["M9", 293.680, 81.000], ["M9", 304.480, 69.000], ["M9", 304.480, 75.000], ["M9", 304.480, 81.000], ["M9", 45.280, 119.000], ["M9", 45.280, 125.000], ["M9", 45.280, 131.000], ["M9", 56.080, 119.000], ["M9", 56.080, 125.000], ["M9", 56.080, 131.000], ["M9", 99.280, 119.000], ["M9", 99.280, 125.000], ["M9", 99.280, 131.000], ["M9", 142.480, 119.000], ["M9", 142.480, 125.000], ["M9", 142.480, 131.000], ["M9", 153.280, 119.000], ["M9", 153.280, 125.000], ["M9", 153.280, 131.000], ["M9", 196.480, 119.000], ["M9", 196.480, 125.000], ["M9", 196.480, 131.000], ["M9", 207.280, 119.000], ["M9", 207.280, 125.000], ["M9", 207.280, 131.000], ["M9", 250.480, 119.000], ["M9", 250.480, 125.000], ["M9", 250.480, 131.000], ["M9", 293.680, 119.000], ["M9", 293.680, 125.000], ["M9", 293.680, 131.000], ["M9", 304.480, 119.000], ["M9", 304.480, 125.000], ["M9", 304.480, 131.000], ["M9", 45.280, 169.000], ["M9", 45.280, 175.000], ["M9", 45.280, 181.000], ["M9", 56.080, 169.000], ["M9", 56.080, 175.000], ["M9", 56.080, 181.000], ["M9", 99.280, 169.000], ["M9", 99.280, 175.000], ["M9", 99.280, 181.000], ["M9", 142.480, 169.000], ["M9", 142.480, 175.000], ["M9", 142.480, 181.000], ["M9", 153.280, 169.000], ["M9", 153.280, 175.000], ["M9", 153.280, 181.000], ["M9", 196.480, 169.000], ["M9", 196.480, 175.000], ["M9", 196.480, 181.000], ["M9", 207.280, 169.000], ["M9", 207.280, 175.000], ["M9", 207.280, 181.000], ["M9", 250.480, 169.000], ["M9", 250.480, 175.000], ["M9", 250.480, 181.000], ["M9", 293.680, 169.000], ["M9", 293.680, 175.000], ["M9", 293.680, 181.000], ["M9", 304.480, 169.000], ["M9", 304.480, 175.000], ["M9", 304.480, 181.000]]
