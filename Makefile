@@ -180,11 +180,13 @@ clean:
 FORCE:
 
 # chain order, cell shares and clock tree of a layout, and a shift through the chains of its netlist
-# DEF is the layout checked and NETLIST its netlist; the clock figures are skipped on the placed layout only.
+# DEF is the layout checked and NETLIST its netlist. The clock figures are skipped on the placed layout, and
+# take the parasitics of SPEF where it is given, else an estimate from placement.
 DEF ?= $(BUILD)/place/txagg.def
 NETLIST ?= $(BUILD)/place/txagg.v
+SPEF ?=
 SCAN_ORDER ?= $(BUILD)/scan/chain_order.txt
-own_check = LAYOUT=$(DEF) ORDER=$(SCAN_ORDER) BUILD_DIR=$(BUILD) $(OPENROAD) -exit scripts/$(1).tcl > $(BUILD)/own-checks/$(1).log 2>&1; \
+own_check = LAYOUT=$(DEF) ORDER=$(SCAN_ORDER) SPEF=$(SPEF) BUILD_DIR=$(BUILD) $(OPENROAD) -exit scripts/$(1).tcl > $(BUILD)/own-checks/$(1).log 2>&1; \
   status=$$?; grep -E "^(MISS|chain |scan:|cells:|standard|delay|hold|slvt|utilization|slow|fast|clocks:|$(1):)" \
   $(BUILD)/own-checks/$(1).log | head -60; exit $$status
 

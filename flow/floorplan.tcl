@@ -125,6 +125,16 @@ foreach {west east} [concat $staging $head] {
   set x [expr {$x + 2 * $bank_width + $pin_channel}]
 }
 
+# The pin channels between the pairs carry the pins of two banks each, and global routing overflowed at their
+# mouths on the south edge; the global placer keeps the bottom of each channel free (a soft blockage, which the
+# channel's tap cells may stand under).
+for {set pair 1} {$pair < [llength [concat $staging $head]] / 2} {incr pair} {
+  set channel_x0 [expr {$x0 + $edge_clearance + $pair * (2 * $bank_width + $pin_channel) - $pin_channel}]
+  set mouth [odb::dbBlockage_create $block [expr {round($channel_x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round(($channel_x0 + $pin_channel) * $dbu)}] [expr {round(($y0 + $channel_mouth) * $dbu)}]]
+  $mouth setSoft
+}
+
 # west edge: the fabric FIFO in the north-west corner, pins east
 place_macro -macro_name [lindex $fabric 0] -location [list $x0 [expr {$north_edge - $fabric_height}]] -orientation MY
 place_macro -macro_name [lindex $fabric 1] -location [list $x0 [expr {$north_edge - 2 * $fabric_height - $stack_gap}]] -orientation MY

@@ -24,9 +24,9 @@ foreach {corner process} {slow SS fast FF} {
   dict set corner_libs $corner $libs
 }
 
-# the platform bars its weakest cells for congestion, and registers stay LVT
+# the platform bars its weakest cells for congestion, registers stay LVT, and repair keeps the lockups at DLLx1
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL*_ASAP7* ICG*_ASAP7_75t_SL
-  DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DLL*_ASAP7_75t_SL}
+  DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DLL*_ASAP7_75t_SL DLLx2_ASAP7_75t_L DLLx3_ASAP7_75t_L}
 
 proc read_libraries {} {
   global tech_lef cell_lefs macro_masters platform_dir corner_libs
@@ -51,6 +51,7 @@ set macro_halo 2.0
 set stack_gap 1.08
 set edge_clearance 15.0
 set pin_channel 14.0
+set channel_mouth 8.0
 set phy_channel 10.28
 set corridor_width 25.0
 set tap_distance 25.0
