@@ -40,7 +40,8 @@ Ports
 -----
 
 All ports are synchronous to the clock named in their interface. Every valid
-and ready output is low while the logic behind it is in reset.
+and ready output is low while the logic behind it is in reset, and so is
+``irq`` while clk_apb is in reset.
 
 AXI4 read manager (west, clk_noc)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -32,8 +32,7 @@ model/txagg_ref_pkg.sv     host memory, injected errors and the reference model
 tb/files.f                 the bench's sources in compile order
 =========================  ===================================================
 
-The RTL, the SRAM models in ``tb/macros`` and the clock-gate model in
-``tb/cells`` go ahead of ``tb/files.f``. The bench is built with
+The RTL and the SRAM models in ``tb/macros`` go ahead of ``tb/files.f``. The bench is built with
 ``verilator --binary --timing`` and a timescale of 1ns/1ps, and runs as
 well in the simulator (``tools/`` gives its command). It uses no DPI, writes
 no file, overrides no parameter and does not reach inside ``dut``.
@@ -87,7 +86,9 @@ AXI                             16-byte aligned bursts of at most 16 beats
                                 that never cross 4 KB, at most 16 outstanding,
                                 ``arvalid`` and its address held until
                                 ``arready``, no address taken in a noc or core
-                                reset, ``rready`` low in a noc reset
+                                reset, no address of a radio first offered
+                                while its PHY domain is in reset,
+                                ``rready`` low in a noc reset
 Receive DMA pass-through        output equal to the input two clk_noc cycles
                                 earlier, valid low in a noc reset
 TXOP and block-ack ports        no transfer during a core reset, no TXOP
@@ -135,7 +136,12 @@ Plusargs              What the run checks                         Findings
                       STATION write); SN 100 to 109 with a TXOP
                       between framing and the result and only SN
                       107 lost; deficit order among three
-                      background TIDs with quanta 50, 150 and 400.
+                      background TIDs with quanta 50, 150 and
+                      400; two TIDs of one station meeting with
+                      close deficits; admission at the exact
+                      airtime budget for airtimes of 256 us and
+                      more, with rates that have bit 9 set and
+                      clear.
 +test=window          Window 64 from SN 4090: admission stopped   R9, C1
                       by the window, a bitmap across the wrap, a
                       duplicate, a result ahead of the window, one
@@ -147,7 +153,9 @@ Plusargs              What the run checks                         Findings
                       ``tests/cases/murphi_cases.rst`` at the top
                       level, with SSN behind the start by less
                       than, exactly and more than the bitmap
-                      length. SESSION reads and every completion
+                      length. Every window size code on sessions
+                      16 to 20, windows 64 and 128 stopping a
+                      PPDU. SESSION reads and every completion
                       entry are checked.
 +test=errors          DECERR on the third descriptor of a walk    R8, C3
                       and on the first; SLVERR on a payload word
@@ -155,7 +163,11 @@ Plusargs              What the run checks                         Findings
                       descriptor re-read (PPDU filled with EOF
                       padding to its announced length, remaining
                       MPDUs sent again). ERROR_INFO, DESC_ERROR,
-                      PAYLOAD_ERROR and ``irq``.
+                      PAYLOAD_ERROR and ``irq``. HEAD of TIDs in
+                      the upper bank after their walks; payload
+                      errors on the first and last words of
+                      MPDUs after more than 16 MPDUs have ended
+                      on one radio.
 +test=reset_core      rst_noc_n, rst_apb_n and rst_core_n, each   R6, R7,
 +seed=5               alone, at a random phase while PPDUs wait   C2, C6
                       on a memory of 190 to 325 ns latency:
@@ -173,10 +185,16 @@ Plusargs              What the run checks                         Findings
                       reset is discarded and counted, the other
                       radios are unaffected, and a TXOP in the
                       first cycle after the reset gets its PPDU.
+                      rst_phy2_n twice with fetches of its radio
+                      outstanding behind a slow ``arready``, and
+                      rst_phy6_n with a short PPDU at the port
+                      and an empty one behind it.
 +test=registers       ID, reserved bits, PSLVERR on unlisted      none
 +seed=7               addresses and out-of-range table commands,
                       table writes and reads while radio 2
-                      streams, HEAD after the walk, CQ_DATA of an
+                      streams, HEAD after the walk in both
+                      banks, all 64 SESSION entries opened,
+                      closed and read back, CQ_DATA of an
                       empty queue, CQ_NOT_EMPTY, COUNTER_CLEAR,
                       ``irq`` from TXOP_DISCARD, and TXOP starts
                       held back while CONTROL.ENABLE is 0.
@@ -197,6 +215,8 @@ Where the interface leaves room, the bench takes these readings:
   M2 does.
 * A PPDU aborted by a reset matches the expected bytes up to its abort beat,
   whose data is not compared. PPDU_ABORT is checked after rst_noc_n only.
-* HEAD entries are compared in bits 53:0 and only when bit 127 is set.
+* HEAD must be valid and hold the descriptor at the new next sequence number
+  after a walk that stopped on a new MPDU for its length; other HEAD entries
+  are compared in bits 53:0 only when bit 127 is set.
 * After rst_core_n the bench rewrites STATION as well as TID_STATE and
   SESSION before it sets CONTROL.ENABLE.
