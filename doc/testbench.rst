@@ -113,11 +113,11 @@ otherwise; only the first 20 errors are printed.
 Runs
 ----
 
-====================  ==========================================  ==========
-Plusargs              What the run checks                         Findings
-====================  ==========================================  ==========
-+test=workload        Two stations on each radio stream long      R1, R2
-                      A-MPDUs back to back (8, 5 and 4 PPDUs on   C5
+====================  ============================================  ==========
+Plusargs              What the run checks                           Findings
+====================  ============================================  ==========
++test=workload        Two stations on each radio stream long        R1, R2
+                      A-MPDUs back to back (8, 5 and 4 PPDUs on     C5
                       the 6, 5 and 2.4 GHz ports) with 3% of
                       MPDUs lost, lengths of every remainder
                       modulo 16 and runs of 52-byte MPDUs, and
@@ -127,7 +127,7 @@ Plusargs              What the run checks                         Findings
                       seen at the ports, and the run prints
                       ``FIGURE stream_bytes_per_cycle`` as 16 x
                       STREAM_WORDS / DEMAND_CYCLES.
-+test=scheduling      TXOPs of each access category on one        R3, R4, R5
++test=scheduling      TXOPs of each access category on one          R3, R4, R5
                       station with TIDs of all four; an
                       11,450-byte head over its station's limit
                       beside a head that fits only a longer TXOP
@@ -142,7 +142,7 @@ Plusargs              What the run checks                         Findings
                       airtime budget for airtimes of 256 us and
                       more, with rates that have bit 9 set and
                       clear.
-+test=window          Window 64 from SN 4090: admission stopped   R9, C1
++test=window          Window 64 from SN 4090: admission stopped     R9, C1
                       by the window, a bitmap across the wrap, a
                       duplicate, a result ahead of the window, one
                       behind it that reaches into it, one wholly
@@ -157,7 +157,7 @@ Plusargs              What the run checks                         Findings
                       16 to 20, windows 64 and 128 stopping a
                       PPDU. SESSION reads and every completion
                       entry are checked.
-+test=errors          DECERR on the third descriptor of a walk    R8, C3
++test=errors          DECERR on the third descriptor of a walk      R8, C3
                       and on the first; SLVERR on a payload word
                       (FCS inverted, MPDU sent again); SLVERR on a
                       descriptor re-read (PPDU filled with EOF
@@ -168,8 +168,8 @@ Plusargs              What the run checks                         Findings
                       errors on the first and last words of
                       MPDUs after more than 16 MPDUs have ended
                       on one radio.
-+test=reset_core      rst_noc_n, rst_apb_n and rst_core_n, each   R6, R7,
-+seed=5               alone, at a random phase while PPDUs wait   C2, C6
++test=reset_core      rst_noc_n, rst_apb_n and rst_core_n, each     R6, R7,
++seed=5               alone, at a random phase while PPDUs wait     C2, C6
                       on a memory of 190 to 325 ns latency:
                       aborts, PSLVERR during the core reset, an
                       APB table write abandoned without effect,
@@ -179,8 +179,8 @@ Plusargs              What the run checks                         Findings
                       every port in the first cycle after each
                       reset. Later PPDUs prove that no beat of a
                       burst from before the reset is used.
-+test=reset_phy       rst_phy6_n, rst_phy5_n and rst_phy2_n,      R6, R7,
-+seed=6               each alone, in the same traffic: the PPDU   C2, C6
++test=reset_phy       rst_phy6_n, rst_phy5_n and rst_phy2_n,        R6, R7,
++seed=6               each alone, in the same traffic: the PPDU     C2, C6
                       is lost, a TXOP for the radio during the
                       reset is discarded and counted, the other
                       radios are unaffected, and a TXOP in the
@@ -189,7 +189,7 @@ Plusargs              What the run checks                         Findings
                       outstanding behind a slow ``arready``, and
                       rst_phy6_n with a short PPDU at the port
                       and an empty one behind it.
-+test=registers       ID, reserved bits, PSLVERR on unlisted      none
++test=registers       ID, reserved bits, PSLVERR on unlisted        none
 +seed=7               addresses and out-of-range table commands,
                       table writes and reads while radio 2
                       streams, HEAD after the walk in both
@@ -198,7 +198,7 @@ Plusargs              What the run checks                         Findings
                       empty queue, CQ_NOT_EMPTY, COUNTER_CLEAR,
                       ``irq`` from TXOP_DISCARD, and TXOP starts
                       held back while CONTROL.ENABLE is 0.
-====================  ==========================================  ==========
+====================  ============================================  ==========
 
 A run is repeated exactly from its ``+seed`` (1 when none is given); the
 bench draws from its own generator, not from ``$urandom``.
