@@ -30,7 +30,7 @@ views_inputs = $(BUILD)/final/txagg.def $(BUILD)/place/scan_chains.txt constrain
   flow/settings.tcl flow/views.tcl tools/tools.mk
 picture_inputs = $(BUILD)/final/txagg.def flow/settings.tcl flow/picture.tcl
 
-.PHONY: all synth floorplan place cts route eco finish gds views picture check-floorplan equiv xcheck ci ci-function ci-layout bump-sources model sim \
+.PHONY: all synth floorplan place cts route eco finish gds views picture check-floorplan equiv xcheck ci ci-function ci-layout signoff bump-sources model sim \
   clean FORCE
 
 all: place
@@ -205,3 +205,14 @@ scan-sim:
 	python3 scripts/scan_bench.py $(SCAN_ORDER) $(BUILD)/scan
 	$(SCAN_SIM) > $(BUILD)/scan/scan_sim.log 2>&1; status=$$?; grep -iE "^SCAN|error" $(BUILD)/scan/scan_sim.log | head -20; \
 	  grep -q "SCAN PASS" $(BUILD)/scan/scan_sim.log && exit $$status; exit 1
+
+# the whole sign-off of the final layout, then the project's own checks of it; every step runs, and any failure
+# fails the target
+SIGNOFF_THREADS ?= 4
+signoff: $(BUILD)/final/txagg.gds views
+	@status=0; \
+	signoff run signoff/txagg.toml -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks DEF=$(BUILD)/final/txagg.def SPEF=$(BUILD)/final/txagg.spef || status=1; \
+	$(MAKE) --no-print-directory scan-sim NETLIST=$(BUILD)/final/txagg.v SCAN_ORDER=$(BUILD)/scan/chain_order.txt || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	exit $$status

@@ -124,9 +124,9 @@ Size
 
 The core is the standard-cell area of the first synthesis plus the macro area,
 over a starting utilization of 54%, with an aspect of 1.5:1 (width to height).
-The outline is set from the first synthesis and frozen at RTL freeze. No
-synthesis has been run yet, so the figures below use the estimate of 8,000 um2
-of cells for about 50,000 cells.
+The outline is set from the synthesis and frozen at RTL freeze. The figures
+below were derived from the planned 8,000 um2 of cells for about 50,000 cells,
+and the table after them gives the frozen outline.
 
 ==================  ============  ==========  =====  ===========  ============================
 Macro               Size (um)     Each (um2)  Count  Total (um2)  Function
@@ -143,6 +143,19 @@ total                                         21     18,383.18
 
 With the estimate, the core is (8,000 + 18,383) / 0.54 = 48,860 um2, which at
 1.5:1 gives 270.7 x 180.5 um.
+
+The RTL froze at commit ``a143a97``. Its synthesis gave 17,017 um2 of
+standard cells (97,478 cells), so the core is (17,017 + 18,383) / 0.54 =
+65,556 um2, snapped to the rows and sites, and the outline is frozen there.
+It is larger than the plan's because the cell count is nearly twice the
+planned 50,000; the macro groups fit it as planned, with more room for logic.
+
+==========  =====================  ==========
+Outline     Size (um)              Area (um2)
+==========  =====================  ==========
+Core        313.578 x 208.980      65,531.5
+Die         315.738 x 211.140      66,665.3
+==========  =====================  ==========
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -299,10 +312,12 @@ for a fabric FIFO and 4.3 for a TID state macro. The static drop on each rail
 must stay within 3% (21 mV at 0.7 V).
 
 The grid starts with M7, M8 and M9 straps at a 10.8 um pitch, those on M8 and
-M9 1.6 um wide. The drop is run on the floorplan with estimated power before
-the outline is frozen, and the M8 and M9 strap width and pitch are set from
-that run. The early IR run has not been made yet, so the strap sizes are
-provisional and no drop figure exists.
+M9 1.6 um wide. The drop was to be run on the floorplan with estimated power
+before the outline froze; that early run was not made. The first sign-off of
+the routed layout (run r05) read 3.90% on VDD and 4.87% on VSS, over the
+limit, with the worst points at a 5 GHz PHY FIFO and at the fabric FIFO in the
+north-west corner, so the strap width and pitch and the feed points remain to
+be reworked.
 
 Timing budget of clk_core at SS
 -------------------------------

@@ -43,8 +43,8 @@ proc read_libraries {} {
 set start_utilization 0.54
 set aspect_ratio 1.5
 set core_margin 1.08
-# width and height of the core in um once the outline is frozen; empty while it follows synthesis
-set frozen_core {}
+# width and height of the core in um, frozen with the RTL; empty while it follows synthesis
+set frozen_core {313.578 208.980}
 set macro_halo 2.0
 # macros stacked in a column keep this gap: the lowest read-data pins of the upper one lie 48 nm above its edge,
 # and the router shorted them to the lower one's obstruction when the two abutted
