@@ -6,8 +6,8 @@ and every fault below was shown with a concrete case. Rows R1 to R14 come from
 the first reading, which worked through ordinary operation, limits, errors,
 mode changes and the budgets. Rows C1 to C6 come from a second reading of the
 plan. Each fix is now part of the specification or the plan. The testbench
-runs named below are described in ``testbench.rst``, and a check that does not
-exist yet is marked planned.
+runs named below are described in ``testbench.rst``, and the layout runs in
+``runs/``. A check that does not exist yet is marked planned.
 
 .. list-table::
    :header-rows: 1
@@ -39,8 +39,9 @@ exist yet is marked planned.
        idle inside a PPDU. 16 bytes per cycle is stated as the peak, beside
        the PHY bound (4.48 GB/s) and the AXI bound (12.8 GB/s).
      - workload run's figure and its check of STREAM_WORDS against the words
-       at the ports, and a mutant that adds one stall to every MPDU and must
-       bring the figure below 16 (planned)
+       at the ports; a planted stall in every 16 cycles took the stream's own
+       figure to 14.9 in its unit bench, and a fault entry that plants it for
+       sign-off is still planned
    * - R3
      - A voice TXOP on the 5 GHz radio picked a background TID with a larger
        deficit, so voice could wait without bound.
@@ -127,7 +128,8 @@ exist yet is marked planned.
      - Feeds are bump footprints, the PHY FIFOs form a row along the south
        edge off the corner, and the M8 and M9 straps are set by an IR run on
        the floorplan before the outline is frozen.
-     - early IR run (planned), then signoff IR
+     - signoff IR of run r05: VDD 3.90% and VSS 4.87%, over the limit and
+       open; the early IR run was not made
    * - R11
      - The west side needs 142 um and the corridor 25 um, leaving 104 um. The
        bitmap group (80.5 um) and two PHY FIFO columns (30.7 um) had to stack,
@@ -139,7 +141,9 @@ exist yet is marked planned.
        edge, so the east side needs 121.6 um of height. If the first
        synthesis gives a core too small for the plan, the floorplan is
        redesigned and the outline rule stays.
-     - first placed floorplan and the floorplan check in CI (planned)
+     - the placed floorplans of runs r03 and r05 and the floorplan check in
+       CI; the synthesized core came out 313.6 x 209.0 um, and the groups fit
+       as planned
    * - R12
      - The specification's cell ceiling of 100,000 was read as the size bar
        in place of 50,000.
@@ -147,14 +151,15 @@ exist yet is marked planned.
      - The cell figure is an estimate. The ceiling is twice it because
        synthesis settings alone move the count by about half. The design is
        still sized to about 50,000 cells through ``SCHED_CANDIDATES``.
-     - cell count of the first synthesis, reported against 50,000 (planned)
+     - run r01: 94,118 cells at SCHED_CANDIDATES 16, reported against
+       50,000 in the README
    * - R13
      - The clk_core period of 0.941176 ns lies below the exact 0.9411765 ns,
        and uncertainties of 0.02824 and 0.04688 ns lie above 3%.
      - minor
      - Taken into the limits: the uncertainties are 0.028235 and 0.046875 ns.
        The period stays, being within the timer's rounding.
-     - signoff lock, and routed timing (planned)
+     - signoff lock, and the routed timing of run r05
    * - R14
      - A crossing bound of 0.94 ns with ``-ignore_clock_latency`` and 80 ps
        of source skew lets the bits of a Gray pointer launched on clk_core
@@ -162,7 +167,7 @@ exist yet is marked planned.
      - minor
      - Taken into the limits: the crossing bound is 0.6 ns, which keeps the
        worst spread at 0.76 ns.
-     - signoff crossings and routed timing (planned)
+     - signoff crossings and the routed timing of run r05
    * - C1
      - Window start 100 with SN 100 to 163 in flight. The recipient's
        scoreboard lags and answers with SSN 80 and a 64-bit bitmap. The
@@ -202,8 +207,8 @@ exist yet is marked planned.
      - A noc reset, as seen in clk_core, aborts every walk and every PPDU
        that waits for AXI data. They are marked aborted, their sessions'
        pending flags are cleared and their staging space is released.
-     - reset_core run, with a noc reset during a PPDU's fetch, and a noc
-       reset during a walk (planned)
+     - reset_core run, with a noc reset during a PPDU's fetch; a noc reset
+       during a walk is not tested yet
    * - C5
      - 52-byte MPDUs give 60-byte subframes. The payload takes four staging
        words, the last holding 4 bytes, so four reads give 60 bytes and the
@@ -224,4 +229,4 @@ exist yet is marked planned.
        from the same registered signal, so they change at one clock edge.
      - reset_core and reset_phy runs, asserting each reset at a random phase
        and checking that no transfer completes while a port is in reset, and
-       signoff crossings (planned)
+       signoff crossings of run r05

@@ -10,4 +10,4 @@ foreach macro $macro_masters { read_lef $platform_dir/lef/$macro.lef }
 read_def $layout
 
 # the supply grid would hide everything under it
-save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} $image
+save_image -width 600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $image
