@@ -85,8 +85,8 @@ runs named below are described in ``testbench.rst``, and the layout runs in
        core access during a core reset gets PSLVERR, and clk_noc is reset with
        the fabric.
      - reset_core and reset_phy runs, each reset alone in mid-traffic with
-       accesses in the first cycle after it ends, and signoff crossings
-       (planned)
+       accesses in the first cycle after it ends, and signoff crossings of
+       run r05
    * - R7
      - ``rst_core_n`` falls 0.3 ns after an edge with ``ba_valid`` and
        ``ba_ready`` high. The MAC counts the beat, but the window manager's
