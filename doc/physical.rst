@@ -145,7 +145,7 @@ With the estimate, the core is (8,000 + 18,383) / 0.54 = 48,860 um2, which at
 1.5:1 gives 270.7 x 180.5 um.
 
 The RTL froze at commit ``a143a97``. Its synthesis gave 17,017 um2 of
-standard cells (97,478 cells), so the core is (17,017 + 18,383) / 0.54 =
+standard cells (101,671 cells), so the core is (17,017 + 18,383) / 0.54 =
 65,556 um2, snapped to the rows and sites, and the outline is frozen there.
 It is larger than the plan's because the cell count is nearly twice the
 planned 50,000; the macro groups fit it as planned, with more room for logic.

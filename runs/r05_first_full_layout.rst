@@ -22,7 +22,7 @@ Two earlier attempts on this RTL stopped, and each changed the flow:
 ==============================  ==================================
 Figure                          Value
 ==============================  ==================================
-Cells after synthesis           97,478 (registers kept by name)
+Cells after synthesis           101,671 (34,775 registers)
 Standard cells, routed          118,826, 21,434 um2
 Core, die                       313.58 x 208.98 um, 315.74 x 211.14 um
 Utilization                     61.1% without fillers
