@@ -48,6 +48,25 @@ Sign-off, as far as it ran:
   FAIL  electrical   11 of 13 items passed
         fail slew/func/SS: 21 pins over; worst u_staging.bank_capture[3][37]$_DFF_P_/SE 0.3272 ns (at most 0.32)
   PASS  slack        36 of 36 items passed
+  PASS  rtl          7 of 7 items passed
+  FAIL  ir           0 of 2 items passed
+        fail drop/VDD: 3.9024 % (at most 3), 27.3 mV at u_phy5.u_fifo.g_64.u_ram.u_high (249.838, 15.024)
+        fail drop/VSS: 4.8667 % (at most 3), 34.1 mV at u_fetch.u_fabric_fifo.g_128.u_ram.u_high (5.26, 193.008)
+  PASS  macros       27 of 27 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  clocks       25 of 25 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  sdc          27 of 27 items passed
+
+The checks drc and routing were still running when this record was written,
+and the function group (bench, coverage, mutants) ran apart from this run: on
+the same RTL, CI's run of lock, design, bench, coverage and mutants passed
+(mutants 27 of 30 and 18 of 20). Gate-level simulation has not been run.
+
+The static drop is over the limit on both rails, at the north-west fabric
+FIFO and at a 5 GHz PHY FIFO, both small two-clock macros at 2 mW each on
+the corners of their groups; the macro power is the specification's stated
+figure, so the drop is an estimate.
 
 Setup and hold were met in both modes at SS and FF: functional hold at FF
 +10.7 ps, shift hold at FF +0.9 ps. The slew misses are all on the scan
