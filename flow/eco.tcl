@@ -44,26 +44,123 @@ proc hold_misses {} {
   return $misses
 }
 
+# Drivers on the scan enable and test mode trees whose loads see a slew above this share of the library limit.
+# Both ports are constant under case analysis in each mode, so repair in routing leaves their trees out; sign-off
+# judges their slew all the same, with an extraction that reads a few ps apart from this one.
+set slew_share 0.9
+set slew_limit 320.0
+set test_ports {scan_en test_mode}
+
+# Buffers and inverters of one family, weakest first, that repair may use.
+proc stronger_cell {master} {
+  global dont_use_cells
+  if {![regexp {^(BUF|INV)x([0-9]+)} $master -> family drive]} { return "" }
+  set candidates {}
+  foreach cell [get_lib_cells */${family}x*_ASAP7_75t_L] {
+    set name [get_name $cell]
+    if {![regexp "^${family}x(\\d+)(f?)_ASAP7_75t_L\$" $name -> strength]} continue
+    set barred 0
+    foreach pattern $dont_use_cells { if {[string match $pattern $name]} { set barred 1 } }
+    if {!$barred && $strength > $drive} { lappend candidates [list $strength $name] }
+  }
+  if {![llength $candidates]} { return "" }
+  # at least twice the drive where the family has it
+  set candidates [lsort -integer -index 0 -unique $candidates]
+  foreach candidate $candidates {
+    if {[lindex $candidate 0] >= 2 * $drive} { return [lindex $candidate 1] }
+  }
+  return [lindex [lindex $candidates end] 1]
+}
+
+# Load pins on the trees of the test ports, with the worst slew of each net, taken with case analysis lifted.
+proc test_tree_slews {} {
+  global test_ports
+  set_mode func
+  foreach port $test_ports { unset_case_analysis [get_ports $port] }
+  set found {}
+  set front {}
+  foreach port $test_ports { lappend front [get_nets -of_objects [get_ports $port]] }
+  set seen {}
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      set name [get_full_name $net]
+      if {[dict exists $seen $name]} continue
+      dict set seen $name 1
+      set worst 0.0
+      foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} { set worst $slew }
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+          foreach out [get_pins -of_objects $cell -filter "direction==output"] { lappend next [get_nets -of_objects $out] }
+        }
+      }
+      lappend found [list $name $worst]
+    }
+    set front $next
+  }
+  # both are held low in the functional mode, as constraints/func.sdc says
+  foreach port $test_ports { set_case_analysis 0 [get_ports $port] }
+  return $found
+}
+
+# Drivers of tree nets over the slew target, each made stronger by one step; returns the resized instances.
+proc repair_test_trees {} {
+  global slew_share slew_limit block
+  set resized {}
+  foreach entry [test_tree_slews] {
+    lassign $entry name worst
+    if {$worst <= $slew_share * $slew_limit} continue
+    set driver [get_pins -of_objects [get_nets $name] -filter "direction==output"]
+    if {![llength $driver]} { error "eco: the port net $name has a slew of $worst ps" }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set master [[$inst getMaster] getName]
+    set stronger [stronger_cell $master]
+    if {$stronger eq ""} { error "eco: no stronger cell than $master for [$inst getName] on $name ($worst ps)" }
+    puts "eco: $name at [format %.1f $worst] ps, [$inst getName] from $master to $stronger"
+    replace_cell [get_cells [$inst getName]] $stronger
+    lappend resized $inst
+  }
+  return $resized
+}
+
+proc worst_tree_slew {} {
+  set worst 0.0
+  foreach entry [test_tree_slews] { if {[lindex $entry 1] > $worst} { set worst [lindex $entry 1] } }
+  return $worst
+}
+
 extract
 set misses [hold_misses]
 set report [open $build_dir/eco/figures.txt w]
-puts $report [format "before setup_wns_ps %.1f hold_wns_ps %.1f hold_misses %d" \
-  [worst_slack -max -scene func_slow] [worst_slack -min] [llength $misses]]
+puts $report [format "before setup_wns_ps %.1f hold_wns_ps %.1f hold_misses %d test_tree_slew_ps %.1f" \
+  [worst_slack -max -scene func_slow] [worst_slack -min] [llength $misses] [worst_tree_slew]]
 
-# hold buffers
-# Every existing cell is locked so that only the new buffers are placed, then the locks are taken off again.
-if {[llength $misses]} {
-  remove_fillers
-  global_route -start_incremental
-  set touched {}
-  foreach pin $misses {
-    set net [[[$block findITerm $pin] getNet] getName]
-    insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $pin] -buffer_name eco_hold -net_name eco_hold
-    dict set touched $net 1
-  }
+# hold buffers and stronger tree drivers
+# Every other cell is locked so that only the new buffers and the resized drivers are placed, then the locks are
+# taken off again. Up to three rounds of resizing run on the extracted parasitics before the one routing round.
+remove_fillers
+global_route -start_incremental
+set touched {}
+set changed {}
+foreach pin $misses {
+  set net [[[$block findITerm $pin] getNet] getName]
+  insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $pin] -buffer_name eco_hold -net_name eco_hold
+  dict set touched $net 1
+}
+foreach inst [$block getInsts] {
+  if {[string match eco_hold* [$inst getName]]} { dict set changed [$inst getName] 1 }
+}
+for {set round 0} {$round < 3} {incr round} {
+  set resized [repair_test_trees]
+  if {![llength $resized]} break
+  foreach inst $resized { dict set changed [$inst getName] 1 }
+}
+if {[dict size $changed]} {
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold* [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -71,10 +168,9 @@ if {[llength $misses]} {
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
 
-  # wires of the nets whose pins changed are drawn again
-  foreach inst [$block getInsts] {
-    if {![string match eco_hold* [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
+  # wires of the nets on the new and resized cells are drawn again
+  foreach name [dict keys $changed] {
+    foreach iterm [[$block findInst $name] getITerms] {
       if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { dict set touched [[$iterm getNet] getName] 1 }
     }
   }
@@ -82,20 +178,28 @@ if {[llength $misses]} {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  global_route -end_incremental
-  detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build_dir/eco/drc.rpt -verbose 1
-  filler_placement $fill_cells
-  global_connect
-  extract
 }
+global_route -end_incremental
+if {[dict size $changed]} {
+  detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build_dir/eco/drc.rpt -verbose 1
+}
+filler_placement $fill_cells
+global_connect
+extract
 
 detailed_route -check_only -output_drc $build_dir/eco/drc.rpt
 set handle [open $build_dir/eco/drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $handle]]
 close $handle
-puts $report [format "after setup_wns_ps %.1f hold_wns_ps %.1f hold_misses %d router_violations %d" \
-  [worst_slack -max -scene func_slow] [worst_slack -min] [llength [hold_misses]] $violations]
+set tree_slew [worst_tree_slew]
+set left [llength [hold_misses]]
+puts $report [format "after setup_wns_ps %.1f hold_wns_ps %.1f hold_misses %d test_tree_slew_ps %.1f router_violations %d" \
+  [worst_slack -max -scene func_slow] [worst_slack -min] $left $tree_slew $violations]
 close $report
+if {$violations || $left || $tree_slew > $slew_limit} {
+  write_db $build_dir/eco/failed.odb
+  error "eco: $violations router markers, $left hold misses and a test tree slew of $tree_slew ps remain"
+}
 
 write_db $build_dir/eco/txagg.odb
 write_def $build_dir/eco/txagg.def

@@ -115,5 +115,10 @@ puts $report "antenna_violations $antennas"
 puts $report "router_violations $violations"
 close $report
 
+# A route that leaves a router marker or an antenna stops here, with its database kept beside for a look.
+if {$violations || $antennas} {
+  write_db $build_dir/route/failed.odb
+  error "route: $violations router markers and $antennas antenna nets remain, see $build_dir/route/drc.rpt"
+}
 write_db $build_dir/route/txagg.odb
 write_def $build_dir/route/txagg.def
