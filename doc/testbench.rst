@@ -106,6 +106,13 @@ A domain is taken to be in reset from the fourth rising edge of its clock
 after the reset falls up to the second rising edge after it rises, which
 allows the two to three cycles of synchronization on both edges.
 
+Every run starts with all resets released, asserts them together at 2 ns and
+holds them for 100 ns. Until 50 ns into that hold the block's registers may
+hold anything, since its reset synchronizers have not acted yet: the AXI
+memory accepts no burst, the PHY sinks hold ``ready`` low and no port is
+judged. This lets the same runs pass on netlists that start with every
+register and memory at one.
+
 Every run has a watchdog of 90 to 120 us of simulated time. A run prints
 ``BENCH PASS`` as its last line when no check failed and ``BENCH FAIL``
 otherwise; only the first 20 errors are printed.
