@@ -207,8 +207,9 @@ runs named below are described in ``testbench.rst``, and the layout runs in
      - A noc reset, as seen in clk_core, aborts every walk and every PPDU
        that waits for AXI data. They are marked aborted, their sessions'
        pending flags are cleared and their staging space is released.
-     - reset_core run, with a noc reset during a PPDU's fetch; a noc reset
-       during a walk is not tested yet
+     - reset_core run, with a noc reset during a PPDU's fetch, and twice a
+       noc reset while a walk's descriptor beats are outstanding (the
+       memory returns 1 to 40 of them)
    * - C5
      - 52-byte MPDUs give 60-byte subframes. The payload takes four staging
        words, the last holding 4 bytes, so four reads give 60 bytes and the

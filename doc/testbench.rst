@@ -47,7 +47,9 @@ the tail that publishes them is written.
 The memory returns bursts after a latency drawn per burst, interleaves beats
 of different IDs, keeps bursts of one ID in order and inserts random gaps on
 both channels. An injected error answers the next read of one word, by the
-walk (ID 3) or by a fetch (ID 0 to 2), and is then spent.
+walk (ID 3) or by a fetch (ID 0 to 2), and is then spent. A run can also
+limit the number of descriptor beats returned to the walk, so that the walk
+waits on the rest until a reset of clk_noc drops them.
 
 Keeping the model in step
 -------------------------
@@ -93,8 +95,8 @@ Receive DMA pass-through        output equal to the input two clk_noc cycles
                                 earlier, valid low in a noc reset
 TXOP and block-ack ports        no transfer during a core reset, no TXOP
                                 taken while CONTROL.ENABLE is 0
-APB                             ``pready`` low in an APB reset, no access
-                                longer than 400 clk_apb cycles
+APB                             ``pready`` and ``irq`` low in an APB reset,
+                                no access longer than 400 clk_apb cycles
 Completion queue                drained every 250 ns, each entry against the
                                 model in order, all entries read by the end
 Run end                         no expected PPDU left, BA_STALE_COUNT,
@@ -176,16 +178,26 @@ Plusargs              What the run checks                           Findings
                       MPDUs after more than 16 MPDUs have ended
                       on one radio.
 +test=reset_core      rst_noc_n, rst_apb_n and rst_core_n, each     R6, R7,
-+seed=5               alone, at a random phase while PPDUs wait     C2, C6
-                      on a memory of 190 to 325 ns latency:
++seed=5               alone, at a random phase while PPDUs wait     C2, C4,
+                      on a memory of 190 to 325 ns latency:         C6
                       aborts, PSLVERR during the core reset, an
                       APB table write abandoned without effect,
                       TABLE_SELECT and TABLE_DATA cleared,
+                      ``irq`` from TXOP_DISCARD low through the
+                      APB reset and high again after it,
                       CORE_RESET, a TXOP and a block-ack beat held
                       through the core reset, and an access on
                       every port in the first cycle after each
                       reset. Later PPDUs prove that no beat of a
                       burst from before the reset is used.
+                      Twice rst_noc_n while a 6 GHz walk waits
+                      on descriptors that the memory holds back
+                      after a random count of 1 to 40: the PPDU
+                      announces the MPDUs before the first one
+                      held back and ends aborted, the SESSION
+                      entry shows the pending flag clear and the
+                      next sequence number after them, and the
+                      next PPDU sends them again.
 +test=reset_phy       rst_phy6_n, rst_phy5_n and rst_phy2_n,        R6, R7,
 +seed=6               each alone, in the same traffic: the PPDU     C2, C6
                       is lost, a TXOP for the radio during the
@@ -222,6 +234,11 @@ Where the interface leaves room, the bench takes these readings:
   M2 does.
 * A PPDU aborted by a reset matches the expected bytes up to its abort beat,
   whose data is not compared. PPDU_ABORT is checked after rst_noc_n only.
+* A walk cut by rst_noc_n is predicted as a walk of a queue that ends at the
+  first descriptor held back, since every descriptor before it reached the
+  block at least 40 ns before the reset. Each cut admits at least one MPDU,
+  because the interface does not state the outcome of a walk cut before its
+  first descriptor.
 * HEAD must be valid and hold the descriptor at the new next sequence number
   after a walk that stopped on a new MPDU for its length; other HEAD entries
   are compared in bits 53:0 only when bit 127 is set.
