@@ -198,6 +198,15 @@ Plusargs              What the run checks                           Findings
                       entry shows the pending flag clear and the
                       next sequence number after them, and the
                       next PPDU sends them again.
+                      Twice rst_noc_n while a radio 1 PPDU of
+                      one MPDU waits behind a port held not
+                      ready. The first pass finds how many words
+                      the port takes, and the second stops the
+                      PPDU in front of the MPDU's last word,
+                      which needs no further payload read. A
+                      payload error in the next radio 1 PPDU
+                      must then invert the FCS of its own MPDU
+                      only.
 +test=reset_phy       rst_phy6_n, rst_phy5_n and rst_phy2_n,        R6, R7,
 +seed=6               each alone, in the same traffic: the PPDU     C2, C6
                       is lost, a TXOP for the radio during the
@@ -234,6 +243,8 @@ Where the interface leaves room, the bench takes these readings:
   M2 does.
 * A PPDU aborted by a reset matches the expected bytes up to its abort beat,
   whose data is not compared. PPDU_ABORT is checked after rst_noc_n only.
+* A PPDU whose payload was all fetched before rst_noc_n may end aborted or
+  normally, since the interface aborts only the PPDUs that wait for AXI data.
 * A walk cut by rst_noc_n is predicted as a walk of a queue that ends at the
   first descriptor held back, since every descriptor before it reached the
   block at least 40 ns before the reset. Each cut admits at least one MPDU,
@@ -244,3 +255,42 @@ Where the interface leaves room, the bench takes these readings:
   are compared in bits 53:0 only when bit 127 is set.
 * After rst_core_n the bench rewrites STATION as well as TID_STATE and
   SESSION before it sets CONTROL.ENABLE.
+
+Surviving mutants
+-----------------
+
+Three mutants of the sign-off's mutant check survive every run. They are
+numbered as the check draws them. None of them changes what the ports show
+under the rules of ``interface.rst``.
+
+* 12, ``rtl/txagg_fetch_noc.sv:84``, bit 0 of the last ID granted by the AXI
+  manager inverted. The address channel then serves radio 1 (ID 1) and the
+  walk (ID 3) ahead of the other IDs instead of in turn. The interface leaves
+  the order of addresses of different IDs free and sets no limit on how long
+  a request may wait for the channel. Every request is still served, because
+  radio 1 stops asking once its fetch entries or its staging region are full
+  and the walk keeps at most four bursts in flight. The requests waiting
+  inside the block are not seen at the ports, so a test needs an order among
+  IDs in the interface and a unit bench of the AXI manager.
+* 16, ``rtl/txagg_fetch_core.sv:94``, the flush flag of radio 0 stuck at 0.
+  The generation bit of radio 0 then toggles in every cycle of a flush instead
+  of once, and after a flush of an even number of clk_core cycles it is back
+  at its old value. The bit only serves to drop beats of bursts issued before
+  a flush that reach the core after it. The AXI manager already discards every
+  beat of the radio's bursts that are open while it sees the radio's reset,
+  and the same reset clears the radio's fetch command queue, so no such beat
+  reaches the core after a flush of 50 ns or more. An RTL copy that reports
+  such a beat reports none in any run, and twelve rst_phy2_n pulses of 55 to
+  95 ns, stepped by one clk_core period, with radio 0 fetches outstanding do
+  not show the mutant. A test would need the fabric FIFO to still hold radio 0
+  beats when the flush ends, and the core holds back the beats of other radios
+  only for staging bank conflicts, which last a cycle or two.
+* 101, ``rtl/txagg_async_fifo.sv:43`` in the walk command queue
+  (``u_fetch.g_cmd[3]``), the read side's reset seen as always asserted by the
+  write side. The write pointer then clears as soon as the write side's own
+  reset acts, not once it has seen the read side in reset too. Both rst_core_n
+  and rst_noc_n reset both sides of this queue, so neither side is in reset
+  alone for longer than the skew of the synchronizers. The cleared pointer
+  reaches the read side at least 3.1 ns after the reset pin falls, and the
+  read side is in reset from 2.5 ns at the latest. Only a reset pulse of a few
+  nanoseconds could show the mutant, and the interface requires 50 ns.
