@@ -164,7 +164,7 @@ ci-layout:
 
 # the [power] sources of signoff/txagg.toml, from the floorplan's M9 straps
 bump-sources: $(BUILD)/floorplan/txagg.odb
-	@LAYOUT=$(BUILD)/floorplan/txagg.def $(OPENROAD) -exit scripts/bump_sources.tcl 2>/dev/null | grep -E "^(#|sources)"
+	@LAYOUT=$(BUILD)/floorplan/txagg.def $(OPENROAD) -exit scripts/bump_sources.tcl 2>/dev/null | grep -E '^(#|sources|  \[|\])' 
 
 model:
 	scripts/run_models.sh
@@ -207,11 +207,12 @@ scan-sim:
 	  grep -q "SCAN PASS" $(BUILD)/scan/scan_sim.log && exit $$status; exit 1
 
 # the whole sign-off of the final layout, then the project's own checks of it; every step runs, and any failure
-# fails the target
+# fails the target. SIGNOFF_ARGS=--record writes the run's main figures to runs/signoff.csv.
 SIGNOFF_THREADS ?= 4
+SIGNOFF_ARGS ?=
 signoff: $(BUILD)/final/txagg.gds views
 	@status=0; \
-	signoff run signoff/txagg.toml -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run signoff/txagg.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks DEF=$(BUILD)/final/txagg.def SPEF=$(BUILD)/final/txagg.spef || status=1; \
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(BUILD)/final/txagg.v SCAN_ORDER=$(BUILD)/scan/chain_order.txt || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \

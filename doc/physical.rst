@@ -311,13 +311,31 @@ their own footprints: 8.5 W/mm2 for a PHY FIFO, 8.3 for the station table, 7.1
 for a fabric FIFO and 4.3 for a TID state macro. The static drop on each rail
 must stay within 3% (21 mV at 0.7 V).
 
-The grid starts with M7, M8 and M9 straps at a 10.8 um pitch, those on M8 and
-M9 1.6 um wide. The drop was to be run on the floorplan with estimated power
-before the outline froze; that early run was not made. The first sign-off of
-the routed layout (run r05) read 3.90% on VDD and 4.87% on VSS, over the
-limit, with the worst points at a 5 GHz PHY FIFO and at the fabric FIFO in the
-north-west corner, so the strap width and pitch and the feed points remain to
-be reworked.
+The grid started with M7, M8 and M9 straps at a 10.8 um pitch, those on M8
+and M9 1.6 um wide. The drop was to be run on the floorplan with estimated
+power before the outline froze; that early run was not made. The first
+sign-off of the routed layout (run r05) read 3.90% on VDD and 4.87% on VSS,
+with the worst points at a 5 GHz PHY FIFO and at the fabric FIFO in the
+north-west corner. Record r07 takes the drop apart and tries four grids on
+that layout. The grid now has:
+
+==========  ==================================  ===============================
+Layer       Straps (one VDD and one VSS each)   Where
+==========  ==================================  ===============================
+M1, M2      0.018 um followpins                 every row
+M5          0.12 um, every 5.4 um               the core
+M5          0.12 um, every 1.08 um              each macro and its 2 um halo
+M6          0.288 um, every 5.4 um              the core, over the macros too
+M7          0.544 um, every 10.8 um             the core
+M8, M9      1.7 um at 1.0 um spacing, every     the core; M9 straps are the
+            5.4 um                              supply pins
+==========  ==================================  ===============================
+
+M8 and M9 carry no signal, so their straps take about two thirds of the
+layer, and three straps of each rail lie under every bump. The macro grid's
+M5 straps meet the macros' M4 rails and the core's M6 straps. On the r05
+layout this grid read 1.76% on VDD and 2.65% on VSS (estimates, from the
+macros' stated power).
 
 Timing budget of clk_core at SS
 -------------------------------

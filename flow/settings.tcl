@@ -59,8 +59,13 @@ set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 
 # power grid
+# one VDD and one VSS strap in each pitch: M5, M6, M8 and M9 every 5.4 um, M7 every 10.8 um, M5 over the macros
+# every 1.08 um
 set strap_pitch 5.4
 set top_strap_pitch 10.8
+set macro_strap_pitch 1.08
+set supply_strap_width 1.7
+set supply_strap_spacing 1.0
 
 # placement
 set signal_layers M2-M7

@@ -37,6 +37,10 @@ foreach supply {VDD VSS} shift {0.0 0.5} {
     }
   }
   if {![llength $points]} { error "no M9 strap of $supply lies under a bump" }
-  puts "sources.$supply = \[[join $points {, }]\]"
+  # one point a line: the router's shell breaks long lines of output
+  puts "sources.$supply = \["
+  foreach point [lrange $points 0 end-1] { puts "  $point," }
+  puts "  [lindex $points end]"
+  puts "\]"
 }
 exit

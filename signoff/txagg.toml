@@ -105,5 +105,439 @@ reason = "register and table words held steady between request and acknowledge o
 [power]
 mode = "func"
 # written by scripts/bump_sources.tcl from the floorplan's M9 straps
-sources.VDD = [["M9", 18.280, 19.000], ["M9", 18.280, 25.000], ["M9", 18.280, 31.000], ["M9", 29.080, 19.000], ["M9", 29.080, 25.000], ["M9", 29.080, 31.000], ["M9", 72.280, 19.000], ["M9", 72.280, 25.000], ["M9", 72.280, 31.000], ["M9", 126.280, 19.000], ["M9", 126.280, 25.000], ["M9", 126.280, 31.000], ["M9", 169.480, 19.000], ["M9", 169.480, 25.000], ["M9", 169.480, 31.000], ["M9", 180.280, 19.000], ["M9", 180.280, 25.000], ["M9", 180.280, 31.000], ["M9", 223.480, 19.000], ["M9", 223.480, 25.000], ["M9", 223.480, 31.000], ["M9", 277.480, 19.000], ["M9", 277.480, 25.000], ["M9", 277.480, 31.000], ["M9", 18.280, 69.000], ["M9", 18.280, 75.000], ["M9", 18.280, 81.000], ["M9", 29.080, 69.000], ["M9", 29.080, 75.000], ["M9", 29.080, 81.000], ["M9", 72.280, 69.000], ["M9", 72.280, 75.000], ["M9", 72.280, 81.000], ["M9", 126.280, 69.000], ["M9", 126.280, 75.000], ["M9", 126.280, 81.000], ["M9", 169.480, 69.000], ["M9", 169.480, 75.000], ["M9", 169.480, 81.000], ["M9", 180.280, 69.000], ["M9", 180.280, 75.000], ["M9", 180.280, 81.000], ["M9", 223.480, 69.000], ["M9", 223.480, 75.000], ["M9", 223.480, 81.000], ["M9", 277.480, 69.000], ["M9", 277.480, 75.000], ["M9", 277.480, 81.000], ["M9", 18.280, 119.000], ["M9", 18.280, 125.000], ["M9", 18.280, 131.000], ["M9", 29.080, 119.000], ["M9", 29.080, 125.000], ["M9", 29.080, 131.000], ["M9", 72.280, 119.000], ["M9", 72.280, 125.000], ["M9", 72.280, 131.000], ["M9", 126.280, 119.000], ["M9", 126.280, 125.000], ["M9", 126.280, 131.000], ["M9", 169.480, 119.000], ["M9", 169.480, 125.000], ["M9", 169.480, 131.000], ["M9", 180.280, 119.000], ["M9", 180.280, 125.000], ["M9", 180.280, 131.000], ["M9", 223.480, 119.000], ["M9", 223.480, 125.000], ["M9", 223.480, 131.000], ["M9", 277.480, 119.000], ["M9", 277.480, 125.000], ["M9", 277.480, 131.000], ["M9", 18.280, 169.000], ["M9", 18.280, 175.000], ["M9", 18.280, 181.000], ["M9", 29.080, 169.000], ["M9", 29.080, 175.000], ["M9", 29.080, 181.000], ["M9", 72.280, 169.000], ["M9", 72.280, 175.000], ["M9", 72.280, 181.000], ["M9", 126.280, 169.000], ["M9", 126.280, 175.000], ["M9", 126.280, 181.000], ["M9", 169.480, 169.000], ["M9", 169.480, 175.000], ["M9", 169.480, 181.000], ["M9", 180.280, 169.000], ["M9", 180.280, 175.000], ["M9", 180.280, 181.000], ["M9", 223.480, 169.000], ["M9", 223.480, 175.000], ["M9", 223.480, 181.000], ["M9", 277.480, 169.000], ["M9", 277.480, 175.000], ["M9", 277.480, 181.000]]
-sources.VSS = [["M9", 45.280, 19.000], ["M9", 45.280, 25.000], ["M9", 45.280, 31.000], ["M9", 56.080, 19.000], ["M9", 56.080, 25.000], ["M9", 56.080, 31.000], ["M9", 99.280, 19.000], ["M9", 99.280, 25.000], ["M9", 99.280, 31.000], ["M9", 142.480, 19.000], ["M9", 142.480, 25.000], ["M9", 142.480, 31.000], ["M9", 153.280, 19.000], ["M9", 153.280, 25.000], ["M9", 153.280, 31.000], ["M9", 196.480, 19.000], ["M9", 196.480, 25.000], ["M9", 196.480, 31.000], ["M9", 207.280, 19.000], ["M9", 207.280, 25.000], ["M9", 207.280, 31.000], ["M9", 250.480, 19.000], ["M9", 250.480, 25.000], ["M9", 250.480, 31.000], ["M9", 293.680, 19.000], ["M9", 293.680, 25.000], ["M9", 293.680, 31.000], ["M9", 304.480, 19.000], ["M9", 304.480, 25.000], ["M9", 304.480, 31.000], ["M9", 45.280, 69.000], ["M9", 45.280, 75.000], ["M9", 45.280, 81.000], ["M9", 56.080, 69.000], ["M9", 56.080, 75.000], ["M9", 56.080, 81.000], ["M9", 99.280, 69.000], ["M9", 99.280, 75.000], ["M9", 99.280, 81.000], ["M9", 142.480, 69.000], ["M9", 142.480, 75.000], ["M9", 142.480, 81.000], ["M9", 153.280, 69.000], ["M9", 153.280, 75.000], ["M9", 153.280, 81.000], ["M9", 196.480, 69.000], ["M9", 196.480, 75.000], ["M9", 196.480, 81.000], ["M9", 207.280, 69.000], ["M9", 207.280, 75.000], ["M9", 207.280, 81.000], ["M9", 250.480, 69.000], ["M9", 250.480, 75.000], ["M9", 250.480, 81.000], ["M9", 293.680, 69.000], ["M9", 293.680, 75.000], ["M9", 293.680, 81.000], ["M9", 304.480, 69.000], ["M9", 304.480, 75.000], ["M9", 304.480, 81.000], ["M9", 45.280, 119.000], ["M9", 45.280, 125.000], ["M9", 45.280, 131.000], ["M9", 56.080, 119.000], ["M9", 56.080, 125.000], ["M9", 56.080, 131.000], ["M9", 99.280, 119.000], ["M9", 99.280, 125.000], ["M9", 99.280, 131.000], ["M9", 142.480, 119.000], ["M9", 142.480, 125.000], ["M9", 142.480, 131.000], ["M9", 153.280, 119.000], ["M9", 153.280, 125.000], ["M9", 153.280, 131.000], ["M9", 196.480, 119.000], ["M9", 196.480, 125.000], ["M9", 196.480, 131.000], ["M9", 207.280, 119.000], ["M9", 207.280, 125.000], ["M9", 207.280, 131.000], ["M9", 250.480, 119.000], ["M9", 250.480, 125.000], ["M9", 250.480, 131.000], ["M9", 293.680, 119.000], ["M9", 293.680, 125.000], ["M9", 293.680, 131.000], ["M9", 304.480, 119.000], ["M9", 304.480, 125.000], ["M9", 304.480, 131.000], ["M9", 45.280, 169.000], ["M9", 45.280, 175.000], ["M9", 45.280, 181.000], ["M9", 56.080, 169.000], ["M9", 56.080, 175.000], ["M9", 56.080, 181.000], ["M9", 99.280, 169.000], ["M9", 99.280, 175.000], ["M9", 99.280, 181.000], ["M9", 142.480, 169.000], ["M9", 142.480, 175.000], ["M9", 142.480, 181.000], ["M9", 153.280, 169.000], ["M9", 153.280, 175.000], ["M9", 153.280, 181.000], ["M9", 196.480, 169.000], ["M9", 196.480, 175.000], ["M9", 196.480, 181.000], ["M9", 207.280, 169.000], ["M9", 207.280, 175.000], ["M9", 207.280, 181.000], ["M9", 250.480, 169.000], ["M9", 250.480, 175.000], ["M9", 250.480, 181.000], ["M9", 293.680, 169.000], ["M9", 293.680, 175.000], ["M9", 293.680, 181.000], ["M9", 304.480, 169.000], ["M9", 304.480, 175.000], ["M9", 304.480, 181.000]]
+sources.VDD = [
+  ["M9", 20.980, 19.000],
+  ["M9", 20.980, 25.000],
+  ["M9", 20.980, 31.000],
+  ["M9", 26.380, 19.000],
+  ["M9", 26.380, 25.000],
+  ["M9", 26.380, 31.000],
+  ["M9", 31.780, 19.000],
+  ["M9", 31.780, 25.000],
+  ["M9", 31.780, 31.000],
+  ["M9", 69.580, 19.000],
+  ["M9", 69.580, 25.000],
+  ["M9", 69.580, 31.000],
+  ["M9", 74.980, 19.000],
+  ["M9", 74.980, 25.000],
+  ["M9", 74.980, 31.000],
+  ["M9", 80.380, 19.000],
+  ["M9", 80.380, 25.000],
+  ["M9", 80.380, 31.000],
+  ["M9", 118.180, 19.000],
+  ["M9", 118.180, 25.000],
+  ["M9", 118.180, 31.000],
+  ["M9", 123.580, 19.000],
+  ["M9", 123.580, 25.000],
+  ["M9", 123.580, 31.000],
+  ["M9", 128.980, 19.000],
+  ["M9", 128.980, 25.000],
+  ["M9", 128.980, 31.000],
+  ["M9", 172.180, 19.000],
+  ["M9", 172.180, 25.000],
+  ["M9", 172.180, 31.000],
+  ["M9", 177.580, 19.000],
+  ["M9", 177.580, 25.000],
+  ["M9", 177.580, 31.000],
+  ["M9", 182.980, 19.000],
+  ["M9", 182.980, 25.000],
+  ["M9", 182.980, 31.000],
+  ["M9", 220.780, 19.000],
+  ["M9", 220.780, 25.000],
+  ["M9", 220.780, 31.000],
+  ["M9", 226.180, 19.000],
+  ["M9", 226.180, 25.000],
+  ["M9", 226.180, 31.000],
+  ["M9", 231.580, 19.000],
+  ["M9", 231.580, 25.000],
+  ["M9", 231.580, 31.000],
+  ["M9", 269.380, 19.000],
+  ["M9", 269.380, 25.000],
+  ["M9", 269.380, 31.000],
+  ["M9", 274.780, 19.000],
+  ["M9", 274.780, 25.000],
+  ["M9", 274.780, 31.000],
+  ["M9", 280.180, 19.000],
+  ["M9", 280.180, 25.000],
+  ["M9", 280.180, 31.000],
+  ["M9", 20.980, 69.000],
+  ["M9", 20.980, 75.000],
+  ["M9", 20.980, 81.000],
+  ["M9", 26.380, 69.000],
+  ["M9", 26.380, 75.000],
+  ["M9", 26.380, 81.000],
+  ["M9", 31.780, 69.000],
+  ["M9", 31.780, 75.000],
+  ["M9", 31.780, 81.000],
+  ["M9", 69.580, 69.000],
+  ["M9", 69.580, 75.000],
+  ["M9", 69.580, 81.000],
+  ["M9", 74.980, 69.000],
+  ["M9", 74.980, 75.000],
+  ["M9", 74.980, 81.000],
+  ["M9", 80.380, 69.000],
+  ["M9", 80.380, 75.000],
+  ["M9", 80.380, 81.000],
+  ["M9", 118.180, 69.000],
+  ["M9", 118.180, 75.000],
+  ["M9", 118.180, 81.000],
+  ["M9", 123.580, 69.000],
+  ["M9", 123.580, 75.000],
+  ["M9", 123.580, 81.000],
+  ["M9", 128.980, 69.000],
+  ["M9", 128.980, 75.000],
+  ["M9", 128.980, 81.000],
+  ["M9", 172.180, 69.000],
+  ["M9", 172.180, 75.000],
+  ["M9", 172.180, 81.000],
+  ["M9", 177.580, 69.000],
+  ["M9", 177.580, 75.000],
+  ["M9", 177.580, 81.000],
+  ["M9", 182.980, 69.000],
+  ["M9", 182.980, 75.000],
+  ["M9", 182.980, 81.000],
+  ["M9", 220.780, 69.000],
+  ["M9", 220.780, 75.000],
+  ["M9", 220.780, 81.000],
+  ["M9", 226.180, 69.000],
+  ["M9", 226.180, 75.000],
+  ["M9", 226.180, 81.000],
+  ["M9", 231.580, 69.000],
+  ["M9", 231.580, 75.000],
+  ["M9", 231.580, 81.000],
+  ["M9", 269.380, 69.000],
+  ["M9", 269.380, 75.000],
+  ["M9", 269.380, 81.000],
+  ["M9", 274.780, 69.000],
+  ["M9", 274.780, 75.000],
+  ["M9", 274.780, 81.000],
+  ["M9", 280.180, 69.000],
+  ["M9", 280.180, 75.000],
+  ["M9", 280.180, 81.000],
+  ["M9", 20.980, 119.000],
+  ["M9", 20.980, 125.000],
+  ["M9", 20.980, 131.000],
+  ["M9", 26.380, 119.000],
+  ["M9", 26.380, 125.000],
+  ["M9", 26.380, 131.000],
+  ["M9", 31.780, 119.000],
+  ["M9", 31.780, 125.000],
+  ["M9", 31.780, 131.000],
+  ["M9", 69.580, 119.000],
+  ["M9", 69.580, 125.000],
+  ["M9", 69.580, 131.000],
+  ["M9", 74.980, 119.000],
+  ["M9", 74.980, 125.000],
+  ["M9", 74.980, 131.000],
+  ["M9", 80.380, 119.000],
+  ["M9", 80.380, 125.000],
+  ["M9", 80.380, 131.000],
+  ["M9", 118.180, 119.000],
+  ["M9", 118.180, 125.000],
+  ["M9", 118.180, 131.000],
+  ["M9", 123.580, 119.000],
+  ["M9", 123.580, 125.000],
+  ["M9", 123.580, 131.000],
+  ["M9", 128.980, 119.000],
+  ["M9", 128.980, 125.000],
+  ["M9", 128.980, 131.000],
+  ["M9", 172.180, 119.000],
+  ["M9", 172.180, 125.000],
+  ["M9", 172.180, 131.000],
+  ["M9", 177.580, 119.000],
+  ["M9", 177.580, 125.000],
+  ["M9", 177.580, 131.000],
+  ["M9", 182.980, 119.000],
+  ["M9", 182.980, 125.000],
+  ["M9", 182.980, 131.000],
+  ["M9", 220.780, 119.000],
+  ["M9", 220.780, 125.000],
+  ["M9", 220.780, 131.000],
+  ["M9", 226.180, 119.000],
+  ["M9", 226.180, 125.000],
+  ["M9", 226.180, 131.000],
+  ["M9", 231.580, 119.000],
+  ["M9", 231.580, 125.000],
+  ["M9", 231.580, 131.000],
+  ["M9", 269.380, 119.000],
+  ["M9", 269.380, 125.000],
+  ["M9", 269.380, 131.000],
+  ["M9", 274.780, 119.000],
+  ["M9", 274.780, 125.000],
+  ["M9", 274.780, 131.000],
+  ["M9", 280.180, 119.000],
+  ["M9", 280.180, 125.000],
+  ["M9", 280.180, 131.000],
+  ["M9", 20.980, 169.000],
+  ["M9", 20.980, 175.000],
+  ["M9", 20.980, 181.000],
+  ["M9", 26.380, 169.000],
+  ["M9", 26.380, 175.000],
+  ["M9", 26.380, 181.000],
+  ["M9", 31.780, 169.000],
+  ["M9", 31.780, 175.000],
+  ["M9", 31.780, 181.000],
+  ["M9", 69.580, 169.000],
+  ["M9", 69.580, 175.000],
+  ["M9", 69.580, 181.000],
+  ["M9", 74.980, 169.000],
+  ["M9", 74.980, 175.000],
+  ["M9", 74.980, 181.000],
+  ["M9", 80.380, 169.000],
+  ["M9", 80.380, 175.000],
+  ["M9", 80.380, 181.000],
+  ["M9", 118.180, 169.000],
+  ["M9", 118.180, 175.000],
+  ["M9", 118.180, 181.000],
+  ["M9", 123.580, 169.000],
+  ["M9", 123.580, 175.000],
+  ["M9", 123.580, 181.000],
+  ["M9", 128.980, 169.000],
+  ["M9", 128.980, 175.000],
+  ["M9", 128.980, 181.000],
+  ["M9", 172.180, 169.000],
+  ["M9", 172.180, 175.000],
+  ["M9", 172.180, 181.000],
+  ["M9", 177.580, 169.000],
+  ["M9", 177.580, 175.000],
+  ["M9", 177.580, 181.000],
+  ["M9", 182.980, 169.000],
+  ["M9", 182.980, 175.000],
+  ["M9", 182.980, 181.000],
+  ["M9", 220.780, 169.000],
+  ["M9", 220.780, 175.000],
+  ["M9", 220.780, 181.000],
+  ["M9", 226.180, 169.000],
+  ["M9", 226.180, 175.000],
+  ["M9", 226.180, 181.000],
+  ["M9", 231.580, 169.000],
+  ["M9", 231.580, 175.000],
+  ["M9", 231.580, 181.000],
+  ["M9", 269.380, 169.000],
+  ["M9", 269.380, 175.000],
+  ["M9", 269.380, 181.000],
+  ["M9", 274.780, 169.000],
+  ["M9", 274.780, 175.000],
+  ["M9", 274.780, 181.000],
+  ["M9", 280.180, 169.000],
+  ["M9", 280.180, 175.000],
+  ["M9", 280.180, 181.000]
+]
+sources.VSS = [
+  ["M9", 45.280, 19.000],
+  ["M9", 45.280, 25.000],
+  ["M9", 45.280, 31.000],
+  ["M9", 50.680, 19.000],
+  ["M9", 50.680, 25.000],
+  ["M9", 50.680, 31.000],
+  ["M9", 56.080, 19.000],
+  ["M9", 56.080, 25.000],
+  ["M9", 56.080, 31.000],
+  ["M9", 93.880, 19.000],
+  ["M9", 93.880, 25.000],
+  ["M9", 93.880, 31.000],
+  ["M9", 99.280, 19.000],
+  ["M9", 99.280, 25.000],
+  ["M9", 99.280, 31.000],
+  ["M9", 104.680, 19.000],
+  ["M9", 104.680, 25.000],
+  ["M9", 104.680, 31.000],
+  ["M9", 142.480, 19.000],
+  ["M9", 142.480, 25.000],
+  ["M9", 142.480, 31.000],
+  ["M9", 147.880, 19.000],
+  ["M9", 147.880, 25.000],
+  ["M9", 147.880, 31.000],
+  ["M9", 153.280, 19.000],
+  ["M9", 153.280, 25.000],
+  ["M9", 153.280, 31.000],
+  ["M9", 196.480, 19.000],
+  ["M9", 196.480, 25.000],
+  ["M9", 196.480, 31.000],
+  ["M9", 201.880, 19.000],
+  ["M9", 201.880, 25.000],
+  ["M9", 201.880, 31.000],
+  ["M9", 207.280, 19.000],
+  ["M9", 207.280, 25.000],
+  ["M9", 207.280, 31.000],
+  ["M9", 245.080, 19.000],
+  ["M9", 245.080, 25.000],
+  ["M9", 245.080, 31.000],
+  ["M9", 250.480, 19.000],
+  ["M9", 250.480, 25.000],
+  ["M9", 250.480, 31.000],
+  ["M9", 255.880, 19.000],
+  ["M9", 255.880, 25.000],
+  ["M9", 255.880, 31.000],
+  ["M9", 293.680, 19.000],
+  ["M9", 293.680, 25.000],
+  ["M9", 293.680, 31.000],
+  ["M9", 299.080, 19.000],
+  ["M9", 299.080, 25.000],
+  ["M9", 299.080, 31.000],
+  ["M9", 304.480, 19.000],
+  ["M9", 304.480, 25.000],
+  ["M9", 304.480, 31.000],
+  ["M9", 45.280, 69.000],
+  ["M9", 45.280, 75.000],
+  ["M9", 45.280, 81.000],
+  ["M9", 50.680, 69.000],
+  ["M9", 50.680, 75.000],
+  ["M9", 50.680, 81.000],
+  ["M9", 56.080, 69.000],
+  ["M9", 56.080, 75.000],
+  ["M9", 56.080, 81.000],
+  ["M9", 93.880, 69.000],
+  ["M9", 93.880, 75.000],
+  ["M9", 93.880, 81.000],
+  ["M9", 99.280, 69.000],
+  ["M9", 99.280, 75.000],
+  ["M9", 99.280, 81.000],
+  ["M9", 104.680, 69.000],
+  ["M9", 104.680, 75.000],
+  ["M9", 104.680, 81.000],
+  ["M9", 142.480, 69.000],
+  ["M9", 142.480, 75.000],
+  ["M9", 142.480, 81.000],
+  ["M9", 147.880, 69.000],
+  ["M9", 147.880, 75.000],
+  ["M9", 147.880, 81.000],
+  ["M9", 153.280, 69.000],
+  ["M9", 153.280, 75.000],
+  ["M9", 153.280, 81.000],
+  ["M9", 196.480, 69.000],
+  ["M9", 196.480, 75.000],
+  ["M9", 196.480, 81.000],
+  ["M9", 201.880, 69.000],
+  ["M9", 201.880, 75.000],
+  ["M9", 201.880, 81.000],
+  ["M9", 207.280, 69.000],
+  ["M9", 207.280, 75.000],
+  ["M9", 207.280, 81.000],
+  ["M9", 245.080, 69.000],
+  ["M9", 245.080, 75.000],
+  ["M9", 245.080, 81.000],
+  ["M9", 250.480, 69.000],
+  ["M9", 250.480, 75.000],
+  ["M9", 250.480, 81.000],
+  ["M9", 255.880, 69.000],
+  ["M9", 255.880, 75.000],
+  ["M9", 255.880, 81.000],
+  ["M9", 293.680, 69.000],
+  ["M9", 293.680, 75.000],
+  ["M9", 293.680, 81.000],
+  ["M9", 299.080, 69.000],
+  ["M9", 299.080, 75.000],
+  ["M9", 299.080, 81.000],
+  ["M9", 304.480, 69.000],
+  ["M9", 304.480, 75.000],
+  ["M9", 304.480, 81.000],
+  ["M9", 45.280, 119.000],
+  ["M9", 45.280, 125.000],
+  ["M9", 45.280, 131.000],
+  ["M9", 50.680, 119.000],
+  ["M9", 50.680, 125.000],
+  ["M9", 50.680, 131.000],
+  ["M9", 56.080, 119.000],
+  ["M9", 56.080, 125.000],
+  ["M9", 56.080, 131.000],
+  ["M9", 93.880, 119.000],
+  ["M9", 93.880, 125.000],
+  ["M9", 93.880, 131.000],
+  ["M9", 99.280, 119.000],
+  ["M9", 99.280, 125.000],
+  ["M9", 99.280, 131.000],
+  ["M9", 104.680, 119.000],
+  ["M9", 104.680, 125.000],
+  ["M9", 104.680, 131.000],
+  ["M9", 142.480, 119.000],
+  ["M9", 142.480, 125.000],
+  ["M9", 142.480, 131.000],
+  ["M9", 147.880, 119.000],
+  ["M9", 147.880, 125.000],
+  ["M9", 147.880, 131.000],
+  ["M9", 153.280, 119.000],
+  ["M9", 153.280, 125.000],
+  ["M9", 153.280, 131.000],
+  ["M9", 196.480, 119.000],
+  ["M9", 196.480, 125.000],
+  ["M9", 196.480, 131.000],
+  ["M9", 201.880, 119.000],
+  ["M9", 201.880, 125.000],
+  ["M9", 201.880, 131.000],
+  ["M9", 207.280, 119.000],
+  ["M9", 207.280, 125.000],
+  ["M9", 207.280, 131.000],
+  ["M9", 245.080, 119.000],
+  ["M9", 245.080, 125.000],
+  ["M9", 245.080, 131.000],
+  ["M9", 250.480, 119.000],
+  ["M9", 250.480, 125.000],
+  ["M9", 250.480, 131.000],
+  ["M9", 255.880, 119.000],
+  ["M9", 255.880, 125.000],
+  ["M9", 255.880, 131.000],
+  ["M9", 293.680, 119.000],
+  ["M9", 293.680, 125.000],
+  ["M9", 293.680, 131.000],
+  ["M9", 299.080, 119.000],
+  ["M9", 299.080, 125.000],
+  ["M9", 299.080, 131.000],
+  ["M9", 304.480, 119.000],
+  ["M9", 304.480, 125.000],
+  ["M9", 304.480, 131.000],
+  ["M9", 45.280, 169.000],
+  ["M9", 45.280, 175.000],
+  ["M9", 45.280, 181.000],
+  ["M9", 50.680, 169.000],
+  ["M9", 50.680, 175.000],
+  ["M9", 50.680, 181.000],
+  ["M9", 56.080, 169.000],
+  ["M9", 56.080, 175.000],
+  ["M9", 56.080, 181.000],
+  ["M9", 93.880, 169.000],
+  ["M9", 93.880, 175.000],
+  ["M9", 93.880, 181.000],
+  ["M9", 99.280, 169.000],
+  ["M9", 99.280, 175.000],
+  ["M9", 99.280, 181.000],
+  ["M9", 104.680, 169.000],
+  ["M9", 104.680, 175.000],
+  ["M9", 104.680, 181.000],
+  ["M9", 142.480, 169.000],
+  ["M9", 142.480, 175.000],
+  ["M9", 142.480, 181.000],
+  ["M9", 147.880, 169.000],
+  ["M9", 147.880, 175.000],
+  ["M9", 147.880, 181.000],
+  ["M9", 153.280, 169.000],
+  ["M9", 153.280, 175.000],
+  ["M9", 153.280, 181.000],
+  ["M9", 196.480, 169.000],
+  ["M9", 196.480, 175.000],
+  ["M9", 196.480, 181.000],
+  ["M9", 201.880, 169.000],
+  ["M9", 201.880, 175.000],
+  ["M9", 201.880, 181.000],
+  ["M9", 207.280, 169.000],
+  ["M9", 207.280, 175.000],
+  ["M9", 207.280, 181.000],
+  ["M9", 245.080, 169.000],
+  ["M9", 245.080, 175.000],
+  ["M9", 245.080, 181.000],
+  ["M9", 250.480, 169.000],
+  ["M9", 250.480, 175.000],
+  ["M9", 250.480, 181.000],
+  ["M9", 255.880, 169.000],
+  ["M9", 255.880, 175.000],
+  ["M9", 255.880, 181.000],
+  ["M9", 293.680, 169.000],
+  ["M9", 293.680, 175.000],
+  ["M9", 293.680, 181.000],
+  ["M9", 299.080, 169.000],
+  ["M9", 299.080, 175.000],
+  ["M9", 299.080, 181.000],
+  ["M9", 304.480, 169.000],
+  ["M9", 304.480, 175.000],
+  ["M9", 304.480, 181.000]
+]
