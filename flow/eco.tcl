@@ -27,6 +27,23 @@ set hold_buffer BUFx2_ASAP7_75t_L
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set block [ord::get_db_block]
 
+# Rule reports list one marker for each place, with the nets at it.
+proc marker_count {file} {
+  if {![file exists $file]} { return 0 }
+  set handle [open $file]
+  set count [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+  return $count
+}
+proc marker_nets {file} {
+  set names {}
+  if {![file exists $file]} { return $names }
+  set handle [open $file]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] { lappend names $name }
+  close $handle
+  return [lsort -unique $names]
+}
+
 proc extract {} {
   global platform_dir build_dir
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -182,15 +199,26 @@ if {[dict size $changed]} {
 global_route -end_incremental
 if {[dict size $changed]} {
   detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build_dir/eco/drc.rpt -verbose 1
+  # as in the route stage, the signal nets that the rule report names are routed again, up to twice
+  for {set round 1} {$round <= 2 && [marker_count $build_dir/eco/drc.rpt]} {incr round} {
+    set nets {}
+    foreach name [marker_nets $build_dir/eco/drc.rpt] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      lappend nets $name
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {![llength $nets]} break
+    puts "eco: round $round routes again [llength $nets] nets with markers: [join $nets { }]"
+    detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build_dir/eco/drc.rpt -verbose 1
+  }
 }
 filler_placement $fill_cells
 global_connect
 extract
 
 detailed_route -check_only -output_drc $build_dir/eco/drc.rpt
-set handle [open $build_dir/eco/drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $handle]]
-close $handle
+set violations [marker_count $build_dir/eco/drc.rpt]
 set tree_slew [worst_tree_slew]
 set left [llength [hold_misses]]
 puts $report [format "after setup_wns_ps %.1f hold_wns_ps %.1f hold_misses %d test_tree_slew_ps %.1f router_violations %d" \

@@ -95,6 +95,32 @@ if {[info exists ::env(GLOBAL_ONLY)] && $::env(GLOBAL_ONLY)} { exit }
 # M8 and M9 carry only the supply straps.
 detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build_dir/route/drc.rpt -verbose 1
 
+# markers left by the detailed route
+# The router can end on a marker that its last passes no longer clear, such as a signal via beside a supply via
+# array. The signal nets that the report names lose their wires and are routed again from their guides, up to
+# twice.
+proc marker_nets {file} {
+  set names {}
+  if {![file exists $file]} { return $names }
+  set handle [open $file]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] { lappend names $name }
+  close $handle
+  return [lsort -unique $names]
+}
+set block [ord::get_db_block]
+for {set round 1} {$round <= 2 && [marker_count $build_dir/route/drc.rpt]} {incr round} {
+  set nets {}
+  foreach name [marker_nets $build_dir/route/drc.rpt] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    lappend nets $name
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {![llength $nets]} break
+  puts "route: round $round routes again [llength $nets] nets with markers: [join $nets { }]"
+  detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build_dir/route/drc.rpt -verbose 1
+}
+
 # antennas
 set antennas [check_antennas -report_file $build_dir/route/antenna.rpt]
 if {$antennas} {
