@@ -51,14 +51,35 @@ proc extract {} {
   read_spef $build_dir/eco/txagg.spef
 }
 
-# data pins of registers and macros that miss hold in any scene
+# data pins of registers and macros within the hold margin in any scene
+# Sign-off's own extraction read one SRAM data pin 3.8 ps worse than this one (run r08: +3.0 ps here, -0.8 ps
+# there), so the ECO buffers every pin under 8 ps. A pin whose setup slack could not take a buffer is named
+# and left, and the stage then fails on it.
+set hold_eco_margin 8.0
+set hold_setup_floor 60.0
 proc hold_misses {} {
+  global hold_eco_margin hold_setup_floor
   set misses {}
   foreach pin [all_registers -data_pins] {
     set slack [get_property $pin slack_min]
-    if {$slack ne "" && $slack < 0} { lappend misses [get_full_name $pin] }
+    if {$slack eq "" || $slack >= $hold_eco_margin} continue
+    set setup [get_property $pin slack_max]
+    if {$setup ne "" && $setup < $hold_setup_floor} {
+      puts "eco: [get_full_name $pin] has hold slack $slack ps but setup slack $setup ps, and gets no buffer"
+      continue
+    }
+    lappend misses [get_full_name $pin]
   }
   return $misses
+}
+# pins that still miss hold outright
+proc hold_failures {} {
+  set failures {}
+  foreach pin [all_registers -data_pins] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < 0} { lappend failures [get_full_name $pin] }
+  }
+  return $failures
 }
 
 # Drivers on the scan enable and test mode trees whose loads see a slew above this share of the library limit.
@@ -151,76 +172,95 @@ proc worst_tree_slew {} {
 extract
 set misses [hold_misses]
 set report [open $build_dir/eco/figures.txt w]
-puts $report [format "before setup_wns_ps %.1f hold_wns_ps %.1f hold_misses %d test_tree_slew_ps %.1f" \
+puts $report [format "before setup_wns_ps %.1f hold_wns_ps %.1f hold_within_margin %d test_tree_slew_ps %.1f" \
   [worst_slack -max -scene func_slow] [worst_slack -min] [llength $misses] [worst_tree_slew]]
 
-# hold buffers and stronger tree drivers
-# Every other cell is locked so that only the new buffers and the resized drivers are placed, then the locks are
-# taken off again. Up to three rounds of resizing run on the extracted parasitics before the one routing round.
-remove_fillers
-global_route -start_incremental
-set touched {}
-set changed {}
-foreach pin $misses {
-  set net [[[$block findITerm $pin] getNet] getName]
-  insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $pin] -buffer_name eco_hold -net_name eco_hold
-  dict set touched $net 1
-}
-foreach inst [$block getInsts] {
-  if {[string match eco_hold* [$inst getName]]} { dict set changed [$inst getName] 1 }
-}
-for {set round 0} {$round < 3} {incr round} {
-  set resized [repair_test_trees]
-  if {![llength $resized]} break
-  foreach inst $resized { dict set changed [$inst getName] 1 }
-}
-if {[dict size $changed]} {
-  set locked {}
+# hold buffers and stronger tree drivers, in up to three rounds
+# In each round every other cell is locked so that only the new buffers and the resized drivers are placed, then
+# the locks are taken off again; the nets on them are routed again and the layout extracted again, since a
+# buffer's own wires can leave its pin or a neighbour inside the margin. The tree drivers are resized in the
+# first round, in up to three steps on the extracted parasitics.
+proc eco_round {round misses} {
+  global block build_dir hold_buffer fill_cells
+  remove_fillers
+  global_route -start_incremental
+  set before {}
+  foreach inst [$block getInsts] { if {[string match eco_hold* [$inst getName]]} { dict set before [$inst getName] 1 } }
+  set touched {}
+  set changed {}
+  foreach pin $misses {
+    set net [[[$block findITerm $pin] getNet] getName]
+    insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $pin] -buffer_name eco_hold -net_name eco_hold
+    dict set touched $net 1
+  }
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    if {[string match eco_hold* [$inst getName]] && ![dict exists $before [$inst getName]]} {
+      dict set changed [$inst getName] 1
     }
   }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
+  if {$round == 1} {
+    for {set step 0} {$step < 3} {incr step} {
+      set resized [repair_test_trees]
+      if {![llength $resized]} break
+      foreach inst $resized { dict set changed [$inst getName] 1 }
+    }
+  }
+  if {[dict size $changed]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
 
-  # wires of the nets on the new and resized cells are drawn again
-  foreach name [dict keys $changed] {
-    foreach iterm [[$block findInst $name] getITerms] {
-      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { dict set touched [[$iterm getNet] getName] 1 }
+    # wires of the nets on the new and resized cells are drawn again
+    foreach name [dict keys $changed] {
+      foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { dict set touched [[$iterm getNet] getName] 1 }
+      }
     }
-  }
-  foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-}
-global_route -end_incremental
-if {[dict size $changed]} {
-  detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build_dir/eco/drc.rpt -verbose 1
-  # as in the route stage, the signal nets that the rule report names are routed again, up to twice
-  for {set round 1} {$round <= 2 && [marker_count $build_dir/eco/drc.rpt]} {incr round} {
-    set nets {}
-    foreach name [marker_nets $build_dir/eco/drc.rpt] {
+    foreach name [dict keys $touched] {
       set net [$block findNet $name]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-      lappend nets $name
-      odb::dbWire_destroy [$net getWire]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    if {![llength $nets]} break
-    puts "eco: round $round routes again [llength $nets] nets with markers: [join $nets { }]"
-    detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build_dir/eco/drc.rpt -verbose 1
   }
+  global_route -end_incremental
+  if {[dict size $changed]} {
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build_dir/eco/drc.rpt -verbose 1
+    # as in the route stage, the signal nets that the rule report names are routed again, up to twice
+    for {set pass 1} {$pass <= 2 && [marker_count $build_dir/eco/drc.rpt]} {incr pass} {
+      set nets {}
+      foreach name [marker_nets $build_dir/eco/drc.rpt] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        lappend nets $name
+        odb::dbWire_destroy [$net getWire]
+      }
+      if {![llength $nets]} break
+      puts "eco: round $round, pass $pass routes again [llength $nets] nets with markers: [join $nets { }]"
+      detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build_dir/eco/drc.rpt -verbose 1
+    }
+  }
+  filler_placement $fill_cells
+  global_connect
+  extract
+  puts "eco: round $round buffered [llength $misses] pins and changed [dict size $changed] cells"
+  return [dict size $changed]
 }
-filler_placement $fill_cells
-global_connect
-extract
+
+for {set round 1} {$round <= 3} {incr round} {
+  if {$round > 1} { set misses [hold_misses] }
+  if {$round > 1 && ![llength $misses]} break
+  if {![eco_round $round $misses] && $round > 1} break
+}
 
 detailed_route -check_only -output_drc $build_dir/eco/drc.rpt
 set violations [marker_count $build_dir/eco/drc.rpt]
 set tree_slew [worst_tree_slew]
-set left [llength [hold_misses]]
+set left [llength [hold_failures]]
 puts $report [format "after setup_wns_ps %.1f hold_wns_ps %.1f hold_misses %d test_tree_slew_ps %.1f router_violations %d" \
   [worst_slack -max -scene func_slow] [worst_slack -min] $left $tree_slew $violations]
 close $report

@@ -92,8 +92,10 @@ if {$overflow} { error "route: global route overflows on $overflow gcell edges, 
 if {[info exists ::env(GLOBAL_ONLY)] && $::env(GLOBAL_ONLY)} { exit }
 
 # detailed route
-# M8 and M9 carry only the supply straps.
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build_dir/route/drc.rpt -verbose 1
+# M8 and M9 carry only the supply straps. Signal wires start on M2: an M1 jog that the router drew across a
+# cell's M1 pin bar widened the M1 over the cell's V0 there, which the kit's deck flags (V0.M1.AUX.3, run r08).
+# Pins are reached by vias from M2.
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build_dir/route/drc.rpt -verbose 1
 
 # markers left by the detailed route
 # The router can end on a marker that its last passes no longer clear, such as a signal via beside a supply via
@@ -118,14 +120,14 @@ for {set round 1} {$round <= 2 && [marker_count $build_dir/route/drc.rpt]} {incr
   }
   if {![llength $nets]} break
   puts "route: round $round routes again [llength $nets] nets with markers: [join $nets { }]"
-  detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build_dir/route/drc.rpt -verbose 1
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build_dir/route/drc.rpt -verbose 1
 }
 
 # antennas
 set antennas [check_antennas -report_file $build_dir/route/antenna.rpt]
 if {$antennas} {
   repair_antennas -jumper_only
-  detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build_dir/route/drc.rpt -verbose 1
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build_dir/route/drc.rpt -verbose 1
   set antennas [check_antennas -report_file $build_dir/route/antenna.rpt]
 }
 
