@@ -21,7 +21,7 @@ ECO                             no hold buffer (no pin below 0 ps);
                                 one INVx1 of the scan enable tree
                                 made INVx2 (299.3 to 216.4 ps)
 Setup slack, SS                 +36.6 ps (sign-off)
-Hold slack, FF                  -0.8 fs (sign-off), +3.0 ps (flow)
+Hold slack, FF                  -0.8 ps (sign-off), +3.0 ps (flow)
 Static drop                     VDD 1.73%, VSS 2.65% (estimate)
 Power                           197.0 mW (sign-off, workload run)
 Hold buffers                    9,604, 3.65% of standard-cell area
