@@ -128,8 +128,11 @@ runs named below are described in ``testbench.rst``, and the layout runs in
      - Feeds are bump footprints, the PHY FIFOs form a row along the south
        edge off the corner, and the M8 and M9 straps are set by an IR run on
        the floorplan before the outline is frozen.
-     - signoff IR of run r05: VDD 3.90% and VSS 4.87%, over the limit and
-       open; the early IR run was not made
+     - signoff IR of run r05: VDD 3.90% and VSS 4.87%, over the limit; the
+       early IR run on the floorplan was not made. Four grids were tried on
+       the routed layout of r05 instead (runs/r07), and with wide M8 and M9
+       straps and dense M5 over the macros the whole sign-off of r09 read
+       VDD 1.73% and VSS 2.65% (estimates)
    * - R11
      - The west side needs 142 um and the corridor 25 um, leaving 104 um. The
        bitmap group (80.5 um) and two PHY FIFO columns (30.7 um) had to stack,

@@ -121,10 +121,14 @@ The block's supply pins are its VDD and VSS straps on M9. The SoC connects
 them through 16 um bump footprints at a 50 um pitch for each rail, placed
 directly over the straps, and the block's IR analysis feeds each rail at the
 points under those footprints. If the SoC feeds the straps in any other way,
-the block's IR run must be repeated with the SoC's feed points. The block is
-estimated at 80 mW (55 mW for the 21 SRAMs and about 25 mW of logic). No
-signal of the SoC crosses the block, because M1 to M7 carry the block's
-signals and M8 and M9 its supply straps.
+the block's IR run must be repeated with the SoC's feed points. The plan
+estimated the block at 80 mW (55 mW for the 21 SRAMs and about 25 mW of
+logic); the sign-off power check of run r09 reads 197 mW at TT on the
+workload run, 128 mW of it in the macros (their Liberty power and their
+stated power), also an estimate. The block's own static drop in r09 is 1.73%
+on VDD and 2.65% on VSS. No signal of the SoC crosses the block, because the
+block's signals use M2 to M7 and M8 and M9 carry its supply straps (1.7 um
+wide, one VDD and one VSS strap every 5.4 um).
 
 Static drops add from the package through the SoC grid to the block's cells,
 so the chip's limit is shared out between the levels. The block's share is
