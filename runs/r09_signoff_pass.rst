@@ -68,8 +68,9 @@ shift hold at FF from ``scan_in[8]`` into the scheduler ring.
 
 The deck ran on a sample of windows. The same layout, built in a second
 checkout with the same flow files, passed drc on another draw of 141 windows
-(``--seed 2``) as well as on the draw of the whole run, so at most 282 of
-the die's 704 windows have been checked.
+(``--seed 2``), and the layout of this run passed a third draw (``--seed 3``,
+``signoff run --only drc``), as well as the draw of the whole run: at most
+423 of the die's 704 windows have been checked.
 
 The project's own checks of the final layout all passed: ``check_chains``
 (16 chains, domain order and lockups), ``cell_shares`` (hold buffers 3.66%
