@@ -177,6 +177,32 @@ Plusargs              What the run checks                           Findings
                       errors on the first and last words of
                       MPDUs after more than 16 MPDUs have ended
                       on one radio.
++test=errors_burst    One radio at a time, PPDUs of 9 to 30 MPDUs   R8
++seed=8               of 24 to 64 bytes with SLVERR or DECERR on a
+                      random payload word, now and then on the
+                      last word too, of most of their MPDUs: every
+                      MPDU, all but two, and three of every four
+                      on the 6 GHz port, then every MPDU and all
+                      but two on the 5 GHz port. The port holds
+                      ``ready`` low for 2 to 3 us after the TXOP,
+                      so that the fetcher has staged every MPDU
+                      that it holds an entry for before the first
+                      FCS is sent, and then takes 30 to 100% of
+                      the beats. Every errored MPDU must go out
+                      with an inverted FCS and every other MPDU
+                      with a good one, each PPDU must carry at
+                      least 6 to 15 errored MPDUs, and ERROR_INFO
+                      and PAYLOAD_ERROR are checked after each
+                      PPDU. A last PPDU on each port sends the
+                      errored MPDUs again.
++test=errors_radios   The same on all three ports at once, in       R8
++seed=9               three rounds of PPDUs of 9 to 18 MPDUs with
+                      every MPDU, most MPDUs or every other pair
+                      errored, at least 5 in every PPDU. The ports
+                      hold ``ready`` low for 1 to 2 us and then
+                      take 30 to 100% of the beats. Payload errors
+                      of different radios reach ERROR_INFO in any
+                      order, so only its bit 31 is checked.
 +test=reset_core      rst_noc_n, rst_apb_n and rst_core_n, each     R6, R7,
 +seed=5               alone, at a random phase while PPDUs wait     C2, C4,
                       on a memory of 190 to 325 ns latency:         C6
