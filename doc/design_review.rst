@@ -5,7 +5,8 @@ The plan and the specification's limits were read against the requirements,
 and every fault below was shown with a concrete case. Rows R1 to R14 come from
 the first reading, which worked through ordinary operation, limits, errors,
 mode changes and the budgets. Rows C1 to C6 come from a second reading of the
-plan. Each fix is now part of the specification or the plan. The testbench
+plan. Rows F1 to F3 are defects of the frozen RTL, each fixed after the freeze
+with the bench run that shows it. Each fix is now part of the specification or the plan. The testbench
 runs named below are described in ``testbench.rst``, and the layout runs in
 ``runs/``. A check that does not exist yet is marked planned.
 
@@ -234,3 +235,26 @@ runs named below are described in ``testbench.rst``, and the layout runs in
      - reset_core and reset_phy runs, asserting each reset at a random phase
        and checking that no transfer completes while a port is in reset, and
        signoff crossings of run r05
+   * - F1
+     - Six MPDUs of one PPDU each get SLVERR on a payload beat, and the PHY
+       port holds ``ready`` low, so the fetcher stages all six before the
+       stream sends the first FCS. The stream's queue of errored ends holds
+       four entries per radio, and the fifth and sixth MPDUs go out with a
+       good FCS, which the receiver accepts.
+     - serious
+     - While the queue of a radio is full, the fetcher holds the staging
+       write of that radio's next errored end, and ``settled`` lets the PPDU
+       start so that the stream drains the queue (``unit_fetch.rst``).
+     - errors_burst and errors_radios runs, which fail on the frozen RTL with
+       33 and 54 errors, the first at the fifth errored MPDU
+   * - F2
+     - The fetch unit indexes its three-entry radio arrays with the beat's
+       AXI ID, which is 3 for the walk. The value read is unused, but
+       synthesis may give it any value and equivalence took it as a
+       don't-care, so the proof and a four-state netlist run rest on an
+       unused read.
+     - minor
+     - The arrays read by ID have a fourth, constant entry, and the fabric
+       side selects its generation bit by a case on the ID. Synthesis now
+       reports no read past an array's end.
+     - equiv and rtl checks of the sign-off, and the four-state X check

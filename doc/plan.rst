@@ -185,6 +185,7 @@ info_ready[r]         3       x>f
 info_data[r]          28x3    f>x  {last, desc_error, sn[11:0], len[13:0]}
 end_valid[r]          3       f>x  staging took the last word of an MPDU of radio r
 end_error[r]          3       f>x  that MPDU had an error beat
+error_full[r]         3       x>f  the queue of errored ends of radio r is full
 release_words[r]      2x3     x>f  words of radio r that the stream has read (0 to 2)
 settled[r]            3       f>x  radio r's fetch can get no further ahead, so
                                    its next PPDU may start

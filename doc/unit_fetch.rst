@@ -54,6 +54,7 @@ staged               3      out  a word of radio r was taken by staging (left
                                  open at the top)
 end_valid            3      out  with staged, the MPDU's last word
 end_error            3      out  with end_valid, some beat of the MPDU had an error
+error_full           3      in   the stream's queue of errored ends of radio r is full
 release_words        2x3    in   words of radio r that the stream has read
 settled              3      out  radio r's fetch can get no further ahead
 event_desc_error     1      out  a descriptor re-read returned an error
@@ -97,6 +98,17 @@ write pointer, which runs round the region, so every MPDU's payload starts
 on a new word. The last beat of an MPDU's last burst gives ``end_valid`` when
 staging takes it.
 
+The stream keeps at most four errored MPDU ends for each radio
+(``unit_frame.rst``). While a radio's queue is full (``error_full[r]``), the
+last beat of its next errored MPDU waits in the staging register, and beats
+behind it wait in the fabric FIFO. Descriptor and walk beats still pass. The
+stream empties the queue from words that are already staged, because every
+word that an errored end's FCS word needs belongs to that MPDU or the next
+one, which are staged ahead of the waiting beat.
+
+Signals indexed by the beat's ID have a fourth, constant entry for the walk's
+ID 3, so that no read passes the end of an array.
+
 ``settled[r]`` tells the stream that a PPDU of radio r may start, because its
 fetch is as far ahead as it can get. It is high when every allocated entry has
 its payload staged or passed over, and either no PPDU of the radio still has
@@ -104,7 +116,9 @@ commands to come or every entry waits for the stream. It is also high when the
 next burst does not fit into the region and no burst is in flight. The flag is
 registered, and it is low in the cycle after the stream takes a header with
 MPDUs for the radio, so that a new PPDU is never started on the flag of the
-one before.
+one before. It is also high while the radio's errored end waits for room in
+the stream's queue, since the fetch can then get no further ahead and the PPDU
+must start to drain the queue.
 
 AXI manager
 -----------

@@ -161,5 +161,7 @@ Words of a radio in PHY reset are not written. Each PPDU that ends aborted or is
 to a PHY reset, started or still waiting for its header word, gives one
 ``abort_valid`` with its session and one ``event_abort``.
 
-The queue of errored ends holds four entries for each radio. A fifth errored
-MPDU staged before the stream reaches the first would be sent with a good FCS.
+The queue of errored ends holds four entries for each radio. While it is
+full, ``error_full[r]`` holds the fetcher's staging write of the next errored
+end, so every MPDU with a payload error is sent with an inverted FCS, however
+many errors one PPDU carries.

@@ -248,6 +248,7 @@ module txagg #(
   logic [83:0]    info_data;
   logic [2:0]     end_valid;
   logic [2:0]     end_error;
+  logic [2:0]     error_full;
   logic [5:0]     release_words;
   logic [2:0]     settled;
 
@@ -348,6 +349,7 @@ module txagg #(
     .info_data           (info_data),
     .end_valid           (end_valid),
     .end_error           (end_error),
+    .error_full          (error_full),
     .release_words       (release_words),
     .settled             (settled),
     .event_desc_error    (fetch_desc_error),
@@ -536,6 +538,7 @@ module txagg #(
     .written       (written),
     .end_valid     (end_valid),
     .end_error     (end_error),
+    .error_full    (error_full),
     .release_words (release_words),
     .settled       (settled),
     .rd_valid      (rd_valid),

@@ -30,6 +30,7 @@ module txagg_fetch_core (
   output logic [83:0]  info_data,
   output logic [2:0]   end_valid,
   output logic [2:0]   end_error,
+  input  logic [2:0]   error_full,
   input  logic [5:0]   release_words,
   output logic [2:0]   settled,
   output logic         event_desc_error,
@@ -53,22 +54,25 @@ module txagg_fetch_core (
   logic [2:0]  command_end;
   logic [2:0]  open_q;
   logic [2:0]  drop_q;
-  logic [2:0]  drop;
+  logic [3:0]  drop;
 
+  logic [2:0]  radio_settled;
   logic [2:0]  cmd_push;
-  logic [2:0]  cmd_accept;
+  logic [3:0]  cmd_accept;
   logic [2:0]  req_valid;
   logic [35:0] req_addr [3];
   logic [3:0]  req_len [3];
   logic [2:0]  beat_take;
-  logic [2:0]  beat_is_desc;
-  logic [9:0]  write_addr [3];
-  logic [2:0]  write_end;
-  logic [2:0]  write_end_error;
+  logic [3:0]  beat_is_desc;
+  logic [9:0]  write_addr [4];
+  logic [3:0]  write_end;
+  logic [3:0]  write_end_error;
   logic [2:0]  radio_desc_error;
   logic [2:0]  radio_payload_error;
-  logic [11:0] radio_error_sn [3];
-  logic [8:0]  radio_error_tid [3];
+  logic [11:0] radio_error_sn [4];
+  logic [8:0]  radio_error_tid [4];
+  logic [3:0]  gen_by_id;
+  logic [3:0]  alive_by_id;
 
   logic [1:0]  beat_id;
   logic        beat_gen;
@@ -80,10 +84,11 @@ module txagg_fetch_core (
   logic        take;
 
   logic        stage_valid_q;
-  logic [1:0]  stage_radio_q;
+  logic [2:0]  stage_radio_q;
   logic        stage_end_q;
   logic        stage_end_error_q;
   logic        stage_load;
+  logic        stage_hold;
   logic        stage_done;
 
   logic        desc_valid_q;
@@ -110,7 +115,7 @@ module txagg_fetch_core (
     end
   end
 
-  assign drop = drop_q | ~radio_rst_n;
+  assign drop = {1'b0, drop_q | ~radio_rst_n};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -134,10 +139,12 @@ module txagg_fetch_core (
   // returned beats
   assign {beat_id, beat_gen, beat_last, beat_error} = beat_side;
   assign walk_beat = beat_id == 2'd3;
-  assign stale = ~walk_beat & ((beat_gen != gen_q[beat_id]) | ~radio_rst_n[beat_id]);
+  assign gen_by_id = {1'b0, gen_q};
+  assign alive_by_id = {1'b0, radio_rst_n};
+  assign stale = ~walk_beat & ((beat_gen != gen_by_id[beat_id]) | ~alive_by_id[beat_id]);
   assign to_stage = ~walk_beat & ~stale & ~beat_is_desc[beat_id];
-  assign stage_done = stage_valid_q & stage_wr_ready;
-  assign beat_ready = ~to_stage | ~stage_valid_q | stage_wr_ready;
+  assign stage_done = stage_valid_q & ~stage_hold & stage_wr_ready;
+  assign beat_ready = ~to_stage | ~stage_valid_q | (~stage_hold & stage_wr_ready);
   assign take = beat_valid & beat_ready;
   assign stage_load = take & to_stage;
 
@@ -162,7 +169,7 @@ module txagg_fetch_core (
       .cmd_tid             (mpdu_tid),
       .cmd_last            (mpdu_last),
       .ppdu_start          (header_load[r]),
-      .settled             (settled[r]),
+      .settled             (radio_settled[r]),
       .req_valid           (req_valid[r]),
       .req_ready           (cmd_ready[r]),
       .req_addr            (req_addr[r]),
@@ -188,6 +195,15 @@ module txagg_fetch_core (
     assign cmd_valid[r] = req_valid[r];
     assign cmd_data[r*41 +: 41] = {gen_q[r], req_addr[r], req_len[r]};
   end
+
+  // the walk's ID 3 reads zero entries
+  assign cmd_accept[3] = 1'b0;
+  assign beat_is_desc[3] = 1'b0;
+  assign write_addr[3] = 10'd0;
+  assign write_end[3] = 1'b0;
+  assign write_end_error[3] = 1'b0;
+  assign radio_error_sn[3] = 12'd0;
+  assign radio_error_tid[3] = 9'd0;
 
   // descriptor walk
   assign cmd_valid[3] = walk_valid;
@@ -217,14 +233,14 @@ module txagg_fetch_core (
       stage_valid_q <= 1'b0;
     end else if (stage_load) begin
       stage_valid_q <= 1'b1;
-    end else if (stage_done || !radio_rst_n[stage_radio_q]) begin
+    end else if (stage_done || !(|(stage_radio_q & radio_rst_n))) begin
       stage_valid_q <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (stage_load) begin
-      stage_radio_q <= beat_id;
+      stage_radio_q <= 3'd1 << beat_id;
       stage_wr_addr <= write_addr[beat_id];
       stage_wr_data <= beat_data;
       stage_end_q <= write_end[beat_id];
@@ -232,12 +248,18 @@ module txagg_fetch_core (
     end
   end
 
-  assign stage_wr_valid = stage_valid_q & radio_rst_n[stage_radio_q];
+  // The last word of an errored MPDU waits while the stream's queue of errored ends for its radio is full,
+  // because a fifth end would go out with a good FCS. The stream empties the queue from words already staged.
+  assign stage_hold = stage_end_q & stage_end_error_q & |(stage_radio_q & error_full);
+  assign stage_wr_valid = stage_valid_q & ~stage_hold & |(stage_radio_q & radio_rst_n);
+
+  // a held radio can get no further ahead, so its PPDU may start and drain the queue
+  assign settled = radio_settled | ({3{stage_valid_q & stage_hold}} & stage_radio_q);
 
   always_comb begin
     for (int r = 0; r < 3; r++) begin
-      end_valid[r] = stage_done & (stage_radio_q == 2'(r)) & stage_end_q;
-      end_error[r] = stage_done & (stage_radio_q == 2'(r)) & stage_end_q & stage_end_error_q;
+      end_valid[r] = stage_done & stage_radio_q[r] & stage_end_q;
+      end_error[r] = stage_done & stage_radio_q[r] & stage_end_q & stage_end_error_q;
     end
   end
 

@@ -134,7 +134,14 @@ module txagg_fetch_noc (
 
   // beats of dead bursts end here
   assign r_dead = dead_q[r_id_q] != 5'd0;
-  assign r_gen = (r_id_q == 2'd3) ? 1'b0 : gen_ring_q[r_id_q[1:0]][gen_rd_q[r_id_q[1:0]]];
+  always_comb begin
+    case (r_id_q)
+      2'd0: r_gen = gen_ring_q[0][gen_rd_q[0]];
+      2'd1: r_gen = gen_ring_q[1][gen_rd_q[1]];
+      2'd2: r_gen = gen_ring_q[2][gen_rd_q[2]];
+      default: r_gen = 1'b0;
+    endcase
+  end
   assign complete = r_valid_q & r_last_q;
 
   assign beat_valid = r_valid_q & ~r_dead & core_rst_n;

@@ -17,6 +17,7 @@ module txagg_frame (
   input  logic [83:0]  info_data,
   input  logic [2:0]   end_valid,
   input  logic [2:0]   end_error,
+  output logic [2:0]   error_full,
   output logic [5:0]   release_words,
   input  logic [2:0]   settled,
 
@@ -112,6 +113,7 @@ module txagg_frame (
       .written              (written[radio]),
       .end_valid            (end_valid[radio]),
       .end_error            (end_error[radio]),
+      .error_full           (error_full[radio]),
       .settled              (settled[radio]),
       .fifo_free            (fifo_free[7 * radio +: 7]),
       .fifo_done            (fifo_done[radio]),

@@ -23,6 +23,7 @@ module txagg_frame_context #(
   input  logic         written,
   input  logic         end_valid,
   input  logic         end_error,
+  output logic         error_full,
   input  logic         settled,
 
   // PHY FIFO credits
@@ -548,7 +549,8 @@ module txagg_frame_context #(
   logic       end_taken;
   logic [8:0] ends_after;
 
-  assign error_push = end_valid && end_error && error_count != 3'd4;
+  assign error_push = end_valid && end_error;
+  assign error_full = error_count == 3'd4;
   assign available_kept = available + {9'd0, written};
   assign errors_kept = error_count + {2'd0, error_push};
   assign errors_read = errors_kept - {2'd0, plan_error};
