@@ -29,6 +29,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
   BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_max_skew 60
 set hold_margin 10
+# setup repair aims past zero, since sign-off lands within a few ps of the routed estimate (runs/r10)
+set setup_margin 50
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -200,14 +202,14 @@ estimate_parasitics -placement
 
 # repair
 repair_design -case_ports
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 set_mode shift
 dict for {corner libs} $corner_libs { define_scene shift_$corner -mode shift -liberty $libs }
 read_sdc -mode shift constraints/shift.sdc
 set_propagated_clock [all_clocks]
 set_mode func
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -24,6 +24,8 @@ set_wire_rc -clock -layers {M6 M5}
 file mkdir $build_dir/route
 
 set hold_margin 10
+# setup repair aims past zero, since sign-off lands within a few ps of the routed estimate (runs/r10)
+set setup_margin 50
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # global route
@@ -67,14 +69,14 @@ foreach scene {func_slow func_fast} {
     [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 set_mode shift
 dict for {corner libs} $corner_libs { define_scene shift_$corner -mode shift -liberty $libs }
 read_sdc -mode shift constraints/shift.sdc
 set_propagated_clock [all_clocks]
 set_mode func
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 
 # the repaired netlist is routed again in full
