@@ -27,7 +27,7 @@ finish_inputs = $(BUILD)/eco/txagg.odb constraints/func.sdc constraints/shift.sd
   tools/tools.mk
 gds_inputs = $(BUILD)/final/txagg.def flow/gds.py
 views_inputs = $(BUILD)/final/txagg.def $(BUILD)/place/scan_chains.txt constraints/func.sdc constraints/shift.sdc \
-  flow/settings.tcl flow/views.tcl tools/tools.mk
+  flow/settings.tcl flow/clock_trace.tcl flow/views.tcl tools/tools.mk
 picture_inputs = $(BUILD)/final/txagg.def flow/settings.tcl flow/picture.tcl
 
 .PHONY: all synth floorplan place cts route eco finish gds views picture check-floorplan equiv xcheck ci ci-function ci-layout signoff bump-sources model sim \
@@ -104,12 +104,15 @@ $(BUILD)/final/txagg.gds: $(BUILD)/hash/gds.sha256
 	  || (tail -20 $(BUILD)/final/gds.log; exit 1)
 	@tail -1 $(BUILD)/final/gds.log
 
-# hand-off views, one session for each corner and mode
-$(BUILD)/views/txagg.lef: $(BUILD)/hash/views.sha256
+# hand-off views, one session for each corner and mode; the first also writes the layout views and scan chains
+$(BUILD)/views/txagg.lef: $(BUILD)/hash/views.sha256 $(BUILD)/final/txagg.gds
 	@mkdir -p $(@D)
-	CORNER=slow MODE=func $(LAYOUT) flow/views.tcl > $(BUILD)/views/slow_func.log 2>&1 || (tail -20 $(BUILD)/views/slow_func.log; exit 1)
-	CORNER=fast MODE=func $(LAYOUT) flow/views.tcl > $(BUILD)/views/fast_func.log 2>&1 || (tail -20 $(BUILD)/views/fast_func.log; exit 1)
-	CORNER=slow MODE=shift $(LAYOUT) flow/views.tcl > $(BUILD)/views/slow_shift.log 2>&1 || (tail -20 $(BUILD)/views/slow_shift.log; exit 1)
+	@rm -f $@
+	CORNER=slow MODE=func $(LAYOUT) flow/views.tcl > $(BUILD)/views/slow_func.log 2>&1 || (tail -20 $(BUILD)/views/slow_func.log; rm -f $@; exit 1)
+	CORNER=fast MODE=func $(LAYOUT) flow/views.tcl > $(BUILD)/views/fast_func.log 2>&1 || (tail -20 $(BUILD)/views/fast_func.log; rm -f $@; exit 1)
+	CORNER=slow MODE=shift $(LAYOUT) flow/views.tcl > $(BUILD)/views/slow_shift.log 2>&1 || (tail -20 $(BUILD)/views/slow_shift.log; rm -f $@; exit 1)
+	CORNER=fast MODE=shift $(LAYOUT) flow/views.tcl > $(BUILD)/views/fast_shift.log 2>&1 || (tail -20 $(BUILD)/views/fast_shift.log; rm -f $@; exit 1)
+	@grep -h "^views:" $(BUILD)/views/slow_func.log
 
 doc/layout.png: $(BUILD)/hash/picture.sha256
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD) $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1 \
