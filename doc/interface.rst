@@ -273,7 +273,10 @@ staging region or its fetch entries (16 MPDUs for radio 2, 8 for radios 0 and
 1). From its first beat to its last, ``PFX_valid`` is then high in every
 cycle in which ``PFX_ready`` is high, provided that every AXI burst returns
 its data within 40 clk_noc cycles of its address. A PPDU that a reset ends
-early is the exception.
+early is the exception. So is a PPDU in which a fifth MPDU with a payload
+error is fetched before the first such MPDU is sent: that MPDU waits until
+the stream has sent one of the four before it, the PPDU starts without
+waiting for the rest, and its beats can then have gaps.
 
 Header word:
 
