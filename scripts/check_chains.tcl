@@ -101,7 +101,7 @@ proc main {} {
     while 1 {
       set loads [scan_loads $net $inverted]
       if {[llength $loads] > 1} {
-        miss "chain $chain forks at net [$net getName] into [join [lmap load $loads { [[lindex $load 0] getName] }] {, }]"
+        miss "chain $chain forks at net [$net getName] into [join [lmap load $loads { [lindex $load 0] getName }] {, }]"
         break
       }
       if {![llength $loads]} {
