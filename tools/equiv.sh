@@ -40,8 +40,8 @@ if grep -qE '^ output .*scan_out;|^    scan_out,$' "$work/in/txagg.v" || ! grep 
   exit 5
 fi
 
-# The reference reads past the ends of some three-entry arrays (the findings name x), where the netlist may give any
-# value, so an x of the reference lets any value pass.
+# The reference has no x of its own (no read passes an array's end), so an x of the reference is a free value that
+# the netlist must match.
 {
   echo "input_paths:"
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"
@@ -50,7 +50,7 @@ fi
   echo "verilog_design2_top: 'txagg'"
   printf "liberty_files: [%s]\n" "$(printf "'%s', " "${libraries[@]}" | sed 's/, $//')"
   echo "mode: replace"
-  echo "golden_x: dont_care"
+  echo "golden_x: free"
   echo "coarse_cells: true"
   echo "clock: [clk_core, clk_noc, clk_phy6, clk_phy5, clk_phy2, clk_apb]"
   echo "constants: {scan_en: 0, test_mode: 0}"
