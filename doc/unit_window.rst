@@ -265,10 +265,11 @@ alone need 2,944 registers.
 Models
 ------
 
-The block-ack rules and the engine are model-checked in Murphi before the
-RTL, at the smallest size at which requests collide. ``scripts/run_models.sh``
-builds both models with rumur, compiles the verifiers with two threads and
-fails unless each verifies.
+The block-ack rules and the engine are model-checked in Murphi at the
+smallest size at which requests collide. ``scripts/run_models.sh`` builds
+both models with rumur, runs the verifiers with two threads, or with
+``MODEL_THREADS``, and fails unless each verifies. The figures below are from
+a run with four threads.
 
 ==================  ========================  ==========================
 Item                ba_protocol.m             window_pipeline.m
@@ -279,8 +280,8 @@ Window              4, storage 4 (1,024)      up to 6, storage 8 (1,024)
 Result bitmap       4 or 8 bits               2 or 4 bits in beats of 2
 MPDUs in a PPDU     1 to 3 (256)              commits of 1 or 2
 Sessions            1                         1
-States              7,337,035                 13,805,540
-Run time            183 to 199 s              216 to 251 s
+States              7,337,035                 10,988,428
+Run time            137 s                     83 s
 ==================  ========================  ==========================
 
 ``ba_protocol.m`` models the messages of one session: the transmit window
@@ -296,19 +297,63 @@ next, that no outstanding MPDU leaves the window unretired, and, as liveness,
 that the pending flag can always clear and the window can always drain.
 
 ``window_pipeline.m`` models the engine of the RTL cycle by cycle for one
-session: the two banks with their read data, capture registers and work
-word, the beat register with rotation and carry, the run encoder with its
-output register, the pending flag and the header flag, with a packer that
-reads the window, searches and commits, a MAC that offers a header
-whenever no result is in the engine, with the SSN at, ahead of and behind
-the window start, aborts at any time, and ``cq_ready`` low in any cycle in which an entry waits. A reference
-beside it applies the interface's rules. It checks the bitmap, window start
-and next sequence number after each operation, that each completion entry is
-a whole run of one outcome, the answers to window and retransmission
-requests, that a result is applied exactly when its session was pending on
-arrival and no commit or abort came after it, that an older result never
-clears the pending flag of a newer commit, and that the engine waits only for
-beats that the MAC still owes.
+session. Its granules are 2 bits wide and a word holds two of them, so every
+64-bit mask of the RTL (lane, carry, beat, failed and acknowledged masks) is
+2 bits in the model. It holds the two banks with their read data, capture
+registers and work word, the session fields with their write in the cycle
+after FINISH, the pending flag and the header flag, the beat register with
+rotation and carry, the hold of the last beat, and the run encoder with its
+slot, its working masks, the open run and the output register. The packer
+reads the window, searches and commits, and it acts in the cycle after each
+response, since the responses are registered. The MAC offers a header
+whenever no result is in the engine, with the SSN at, ahead of and behind the
+window start, and sends the bitmap beats without gaps. Aborts come at any
+time. ``cq_ready`` can be low in any cycle in which an entry waits and a
+result is in the engine. A reference beside the model applies the
+interface's rules, and its checks are named as a failing run reports them:
+
+=======================================================  ==================================================
+Check                                                    Fails when
+=======================================================  ==================================================
+commit left the bitmap wrong                             the bitmap after a commit differs from the
+                                                         reference
+result left the bitmap wrong                             the bitmap after a result differs from the
+                                                         reference
+window start differs from the reference                  a result stores another window start
+session state matches the reference between operations   start, next or unacked differ from the reference
+                                                         while the engine is idle
+window response stale                                    a window response differs from the reference
+retransmission search missed or invented                 a search answers found against the reference
+retransmission search found the wrong SN                 a search answers another sequence number
+result applied against the order of arrival              a result is applied although its session was not
+                                                         pending on arrival, or a commit or abort followed
+an older result cleared a newer commit's pending flag    a result clears the pending flag of a later commit
+engine read a stale window                               an applied result is planned with a window that
+                                                         differs from the reference
+session read before its write landed                     LOAD comes while the session write of the last
+                                                         FINISH is still pending
+bank word filled from a stale read                       FILL copies a word that differs from the bank
+result beat lost or taken twice                          the beats taken differ from the chunks consumed
+                                                         plus the beat in the register
+result finished before its last beat                     FINISH comes before every beat is taken
+a result waits only for beats still to come              the engine waits for a beat that the MAC does not
+                                                         owe
+walk waits for the encoder after the last beat           after the last beat is taken, a granule that goes
+                                                         to the encoder finds the slot and the encoder
+                                                         both taken
+last beat held with the encoder empty                    the hold lasts past the cycle in which the walk
+                                                         waits for the last beat and the encoder is empty
+entry for a sequence number not retired so               an entry covers a sequence number that the
+                                                         reference did not retire with that outcome
+entry count out of range                                 an entry counts no sequence number, or more than
+                                                         a window holds
+run split in two entries                                 two entries of one result join, one ending where
+                                                         the next one starts with the same outcome
+retirement without entry                                 a retired sequence number has no entry once the
+                                                         result and the encoder are done
+failed run open while acknowledging                      the encoder takes acknowledged bits while a failed
+                                                         run is open
+=======================================================  ==================================================
 
 What the models leave out:
 
@@ -316,18 +361,22 @@ What the models leave out:
   first is on the air, reordering inside a PPDU, and results older than 4
   newer sequence numbers (1,024 at full size), which are assumed never to be
   delivered.
-* ``window_pipeline.m``: more than one session, table accesses, windows of
+* ``window_pipeline.m``: more than one session, table accesses (and with them
+  the reopened flag and the engine's free cycles), ``event_stale``, windows of
   the full storage size (the first and last granule in one lane; covered by
-  the testbench with 1,024), bitmaps longer than 4 bits, SSNs other than at,
-  ahead by 1 and 7, and behind by 1 and 8, retransmission searches other than
-  from the window start and from next, searches made after the commit (the
-  packer makes them to find its retransmissions again), a packer that waits
-  between its requests, and gaps between the beats of a result. Without these the state
-  space exceeded 30 million states and five minutes.
-  The model predates the slot in front of the run encoder and the hold of
-  the last beat, and its encoder takes a granule only when idle. Both are
-  covered by the testbench's window run, whose many short runs fill the
-  completion queue.
+  the testbench with 1,024), bitmaps longer than 4 bits, results with fewer
+  beats than their code, SSNs other than at, ahead by 1 and 7, and behind by 1
+  and 8, retransmission searches other than from the window start and from
+  next, searches made after the commit (the packer makes them to find its
+  retransmissions again), a packer that waits between its requests, gaps
+  between the beats of a result, and ``cq_ready`` low while no result is in
+  the engine. The last cut keeps the run within five minutes. With
+  ``cq_ready`` low in any cycle in which an entry waits, a run by hand found
+  no error in the first 66 million states and was stopped after 15 minutes,
+  and the same model with windows up to 3 verifies in 9,840,496 states
+  (140 s). With the cut the last entries of a result still drain during the
+  operations that follow, and they can still be held up by ``cq_ready`` once
+  the next result is in the engine.
 
 What the models found, and what was decided:
 
@@ -349,22 +398,38 @@ What the models found, and what was decided:
 * A result header accepted in the same cycle as a commit of its session, or
   before it, was applied against the commit's pending flag, with the window
   read before the commit. The header flag above was added for it.
+* The run encoder closes a run both at the end of the walk and at the granule
+  of the last chunk. With the second condition removed, the model verifies
+  with the same number of states, because the granule of the last chunk holds
+  only the carry, below SSN[5:0], and cannot end in an open run. The second
+  condition is therefore redundant.
 
-Each model was run once with a deliberately broken rule, which it caught:
+The slot and the hold were added to the model after the RTL, and no error
+was found in them.
 
-==================  =============================================  ==============
+Each model was run with a deliberately broken rule, which it caught:
+
+==================  =============================================  ================
 Model               Broken rule                                    Caught after
-==================  =============================================  ==============
+==================  =============================================  ================
 ba_protocol.m       a result behind the window applied from        1,948 states,
                     offset 0, its bits cleared by storage slot     "acknowledged
                     whatever window the SN lies in                 but not
                                                                    received"
-window_pipeline.m   the header flag set on every header and never  196 states,
+window_pipeline.m   the header flag set on every header and never  8,081 states,
                     cleared, so a result is applied when the       "result applied
                     session is pending in LOAD                     against the
                                                                    order of
                                                                    arrival"
-==================  =============================================  ==============
+window_pipeline.m   ``ba_ready`` without the hold, so the last     2,539,956
+                    beat is taken while the encoder still holds    states, "walk
+                    granules                                       waits for the
+                                                                   encoder after
+                                                                   the last beat"
+window_pipeline.m   the slot moved into the busy encoder in any    172,116 states,
+                    cycle with ``cq_ready`` high                   "retirement
+                                                                   without entry"
+==================  =============================================  ================
 
 The test cases taken from these runs are listed in
 ``tests/cases/murphi_cases.rst``.

@@ -22,7 +22,8 @@ type
   bit_t: 0..3;
   lane_bit_t: 0..1;
   slot_t: 0..STORAGE-1;
-  code_t: 0..2;
+  length_t: 0..2;
+  beats_t: 0..4;
   event_t: 0..6;
   chunk_t: 0..6;
   need_t: -5..10;
@@ -36,29 +37,44 @@ type
   packer_t: enum { P_IDLE, P_WINDOW, P_WALK, P_RETX };
 
   regs_t: record
+    -- session fields and their delayed write
     start: sn_t;
     next: sn_t;
     pending: boolean;
+    unacked: boolean;
+    store_valid: boolean;
+    store_start_enable: boolean;
+    store_start: sn_t;
+    store_next_enable: boolean;
+    store_next: sn_t;
+    store_unacked: boolean;
+
+    -- bitmap banks
     bank: array [bank_t] of word_t;
     rdata: array [bank_t] of word_t;
     capture: array [bank_t] of word_t;
 
+    -- waiting requests
     commit_valid: boolean;
     commit_next: sn_t;
     request_valid: boolean;
     request_retx: boolean;
     request_from: sn_t;
+    response_valid: boolean;
 
+    -- result beats
     beat_full: boolean;
     beat_last: boolean;
     beat: lane_t;
     header_ba: boolean;
     header_ssn: sn_t;
-    header_code: code_t;
+    header_length: length_t;
     header_ok: boolean;
     result_busy: boolean;
     ended: boolean;
+    final_held: boolean;
 
+    -- operation
     phase: phase_t;
     op: op_t;
     op_start: sn_t;
@@ -66,12 +82,16 @@ type
     op_target: sn_t;
     op_ba: boolean;
     op_ssn: sn_t;
-    op_code: code_t;
+    op_length: length_t;
     op_pending: boolean;
     op_ahead: boolean;
     op_clear: boolean;
+    op_walked: boolean;
+
+    -- walk
     granule: granule_t;
     remaining: 0..5;
+    first_lane: boolean;
     range_low: sn_t;
     range_high: sn_t;
     word_bank: bank_t;
@@ -82,11 +102,18 @@ type
     need: need_t;
     carry: boolean;
 
-    runs_busy: boolean;
-    failed_mask: lane_t;
-    acked_mask: lane_t;
-    runs_granule: granule_t;
-    runs_last: boolean;
+    -- run encoder: slot, working masks, open run, output register
+    slot_valid: boolean;
+    slot_failed: lane_t;
+    slot_acked: lane_t;
+    slot_granule: granule_t;
+    slot_last: boolean;
+    slot_first: boolean;
+    busy: boolean;
+    failed_q: lane_t;
+    acked_q: lane_t;
+    granule_q: granule_t;
+    last_q: boolean;
     run_open: boolean;
     run_first: sn_t;
     run_acked: boolean;
@@ -108,7 +135,7 @@ var
   mac_last: boolean;
   mac_ba: boolean;
   mac_ssn: sn_t;
-  mac_code: code_t;
+  mac_length: length_t;
   mac_bits: lane_t;
   mac_left: 0..4;
 
@@ -117,7 +144,7 @@ var
   spec_start: sn_t;
   spec_next: sn_t;
   spec_done_next: sn_t;
-  expected: array [slot_t] of outcome_t;
+  expected: array [sn_t] of outcome_t;
   beat_index: 0..4;
   last_valid: boolean;
   last_end: sn_t;
@@ -137,20 +164,14 @@ begin
   return (g / 2) % 2;
 end;
 
-function length_of(code: code_t): distance_t;
+function length_of(code: length_t): distance_t;
 begin
   if code = 0 then return 2; elsif code = 1 then return 4; else return 8; endif;
 end;
 
-function beats_of(code: code_t): 0..4;
+function beats_of(code: length_t): beats_t;
 begin
   return length_of(code) / 2;
-end;
-
--- bit i of granule g lies in [low, high)
-function in_range(g: granule_t; i: lane_bit_t; low: sn_t; high: sn_t): boolean;
-begin
-  return dist(low, (2 * g + i) % SN_SPACE) < dist(low, high);
 end;
 
 function spec_first(from: sn_t; high: sn_t): distance_t;
@@ -177,8 +198,8 @@ begin
   for k: 0..STORAGE-1 do
     x := (first + k) % SN_SPACE;
     if k < count then
-      assert expected[x % STORAGE] = o "entry for a sequence number not retired so";
-      expected[x % STORAGE] := NONE;
+      assert expected[x] = o "entry for a sequence number not retired so";
+      expected[x] := NONE;
     endif;
   endfor;
   last_valid := true;
@@ -190,70 +211,123 @@ end;
 procedure clock(event: event_t; cq_ready: boolean; next_bits: 0..3);
 var
   o: regs_t;
-  ba_ready: boolean;
-  take_beat: boolean;
-  rot: lane_t;
-  t: lane_t;
-  chunk_bits: lane_t;
-  failed: lane_t;
-  acked: lane_t;
-  available: boolean;
-  use_chunk: boolean;
-  advance: boolean;
-  lane: 0..1;
-  d: distance_t;
-  b: distance_t;
-  hit: boolean;
-  hit_sn: sn_t;
-  sel_failed: boolean;
-  m: lane_t;
-  prefix: lane_t;
-  stop: lane_t;
-  stop_at: 0..2;
-  first_bit: 0..2;
-  first: sn_t;
-  run_end: sn_t;
-  emit: boolean;
-  emitted: boolean;
-  can_emit: boolean;
-  x: sn_t;
   commit_in: boolean;
   abort_in: boolean;
   before_after: boolean;
+  ba_ready: boolean;
+  take: boolean;
+
+  lane: lane_bit_t;
+  range: lane_t;
+  live: lane_t;
+  chunk_bits: lane_t;
+  failed: lane_t;
+  acked: lane_t;
+  kept: lane_t;
+  beats: beats_t;
+  needs_beat: boolean;
+  exhausted: boolean;
+  chunk_before: boolean;
+  chunk_use: boolean;
+  available: boolean;
+  lane_ready: boolean;
+  consume: boolean;
+  advance: boolean;
+  load: boolean;
+  chunk_next: chunk_t;
+  reached: boolean;
+  held_idle: boolean;
+  walk: boolean;
+  stale: boolean;
+  apply: boolean;
+  clear_pending: boolean;
+
+  start: boolean;
+  select_failed: boolean;
+  mask: lane_t;
+  reach: lane_t;
+  stop_at: 0..2;
+  first_bit: 0..2;
+  bit_found: boolean;
+  first: sn_t;
+  run_end: sn_t;
+  emit: boolean;
+  can_emit: boolean;
+  left: lane_t;
+
+  d: distance_t;
+  b: distance_t;
+  x: sn_t;
+  session_start: sn_t;
 begin
   o := r;
+  before_after := false;
   if o.result_busy then
     before_after := commit_after | abort_after;
   endif;
-  emitted := false;
   commit_in := event = 1 | event = 2;
   abort_in := event = 6;
+  clear_pending := false;
+
+  -- lane datapath
+  consume := false;
+  advance := true;
+  load := false;
+  if o.phase = LANE then
+    lane := o.granule % 2;
+    for i: lane_bit_t do
+      range[i] := (!o.first_lane | i >= o.range_low % 2)
+                  & (o.remaining != 1 | o.range_high % 2 = 0 | i < o.range_high % 2);
+      live[i] := o.work[2 * lane + i] & range[i];
+    endfor;
+    if o.op = OP_RESULT then
+      beats := beats_of(o.op_length);
+      needs_beat := o.chunk < beats;
+      exhausted := o.chunk > beats;
+      chunk_before := !exhausted & o.chunk < o.need;
+      chunk_use := !exhausted & o.chunk = o.need;
+      available := !needs_beat | o.beat_full | o.ended;
+      for i: lane_bit_t do
+        chunk_bits[i] := chunk_use & available
+                         & (needs_beat & o.beat_full & o.beat[i] & i >= o.op_ssn % 2 | i = 0 & o.carry);
+        failed[i] := live[i] & o.op_ahead & (o.need < 0 | o.need = 0 & i < o.op_ssn % 2);
+        acked[i] := live[i] & chunk_bits[i] & !failed[i];
+        kept[i] := live[i] & !failed[i] & !acked[i];
+      endfor;
+      lane_ready := exhausted | !o.slot_valid | !o.busy;
+      consume := !exhausted & o.chunk <= o.need & available & (chunk_before | lane_ready);
+      advance := lane_ready & !chunk_before & !(chunk_use & !available);
+      load := advance & !exhausted;
+    endif;
+  endif;
 
   -- input acceptance
   ba_ready := !o.beat_full & cq_ready
-              & (!o.result_busy | (!o.ended & o.phase != LOAD & o.phase != PLAN));
-  take_beat := ba_ready & mac_valid;
+              & (!o.result_busy | !o.ended & o.phase != LOAD & o.phase != PLAN & !o.final_held);
+  take := ba_ready & mac_valid;
+
   if commit_in then
     r.commit_valid := true;
     r.commit_next := (packer_next + event) % SN_SPACE;
-    r.pending := true;
     spec_next := (packer_next + event) % SN_SPACE;
     ppdu_out := true;
     if o.beat_full | o.result_busy then
       commit_after := true;
+      r.header_ok := false;
     endif;
-    r.header_ok := false;
     packer := P_IDLE;
     undefine packer_start;
     undefine packer_next;
+  elsif o.phase = IDLE then
+    r.commit_valid := false;
+    undefine r.commit_next;
   endif;
   if abort_in then
-    r.pending := false;
     ppdu_out := false;
     if o.beat_full | o.result_busy then
       abort_after := true;
+      r.header_ok := false;
     endif;
-    r.header_ok := false;
   endif;
   if event >= 3 & event <= 5 then
     r.request_valid := true;
@@ -266,25 +340,32 @@ begin
       if event = 5 then
         r.request_from := packer_next;
       else
-        r.request_from := (packer_start + event - 4) % SN_SPACE;
+        r.request_from := packer_start;
       endif;
     endif;
+  elsif o.phase = IDLE & !o.commit_valid then
+    r.request_valid := false;
+    undefine r.request_retx;
+    undefine r.request_from;
   endif;
-  if take_beat then
+  r.response_valid := false;
+
+  -- beat register
+  if take then
     r.beat_full := true;
     r.beat_last := mac_last;
     if o.result_busy then
-      for i: 0..1 do
+      for i: lane_bit_t do
         r.beat[(i + o.op_ssn) % 2] := mac_bits[i];
       endfor;
       -- reference: acknowledgements of this beat
-      for i: 0..1 do
+      for i: lane_bit_t do
         x := (o.op_ssn + 2 * beat_index + i) % SN_SPACE;
         if o.phase != DRAIN & mac_bits[i] & dist(o.op_start, x) < dist(o.op_start, o.op_next)
            & spec_tx[x % STORAGE]
            & (o.op_ahead | 2 * beat_index + i >= SN_SPACE - dist(o.op_start, o.op_ssn))
-           & expected[x % STORAGE] = NONE then
-          expected[x % STORAGE] := ACKED;
+           & expected[x] = NONE then
+          expected[x] := ACKED;
           spec_tx[x % STORAGE] := false;
         endif;
       endfor;
@@ -292,7 +373,7 @@ begin
     else
       r.header_ba := mac_ba;
       r.header_ssn := mac_ssn;
-      r.header_code := mac_code;
+      r.header_length := mac_length;
       r.header_ok := o.pending & !commit_in & !abort_in;
       arrived_pending := o.pending & !commit_in & !abort_in;
       commit_after := false;
@@ -303,7 +384,7 @@ begin
     undefine mac_last;
     undefine mac_bits;
     undefine mac_ssn;
-    undefine mac_code;
+    undefine mac_length;
     undefine mac_ba;
     -- the next bitmap beat follows at once
     if mac_left > 0 then
@@ -313,83 +394,140 @@ begin
       mac_left := mac_left - 1;
       mac_last := mac_left = 0;
     endif;
+  elsif consume & needs_beat | o.phase = DRAIN
+        | o.phase = IDLE & !o.commit_valid & !o.request_valid then
+    r.beat_full := false;
   endif;
 
-  -- sram: a read gives rdata after the edge, captured one edge later
+  -- read data registered next to each bank
   for q: bank_t do
     r.capture[q] := o.rdata[q];
   endfor;
 
   -- run encoder
-  if o.runs_busy then
-    sel_failed := exists i: lane_bit_t do o.failed_mask[i] endexists
-                  | o.run_open & !o.run_acked;
-    if sel_failed then m := o.failed_mask; else m := o.acked_mask; endif;
-    assert !o.run_open | o.run_acked = !sel_failed "failed run open while acknowledging";
-    prefix[0] := o.run_open | m[0];
-    prefix[1] := prefix[0] | m[1];
-    stop[0] := !m[0] & prefix[0];
-    stop[1] := !m[1] & prefix[1];
-    if stop[0] then stop_at := 0; elsif stop[1] then stop_at := 1; else stop_at := 2; endif;
-    if m[0] then first_bit := 0; elsif m[1] then first_bit := 1; else first_bit := 2; endif;
+  start := o.slot_valid & !o.busy;
+  if o.busy then
+    select_failed := o.failed_q[0] | o.failed_q[1] | o.run_open & !o.run_acked;
+    if select_failed then mask := o.failed_q; else mask := o.acked_q; endif;
+    assert !o.run_open | o.run_acked = !select_failed "failed run open while acknowledging";
+    reach[0] := mask[0] | o.run_open;
+    reach[1] := reach[0] | mask[1];
+    if !mask[0] & reach[0] then
+      stop_at := 0;
+    elsif !mask[1] & reach[1] then
+      stop_at := 1;
+    else
+      stop_at := 2;
+    endif;
+    bit_found := mask[0] | mask[1];
+    if mask[0] then first_bit := 0; elsif mask[1] then first_bit := 1; else first_bit := 2; endif;
     if o.run_open then
       first := o.run_first;
-    elsif first_bit < 2 then
-      first := (2 * o.runs_granule + first_bit) % SN_SPACE;
+    elsif bit_found then
+      first := (2 * o.granule_q + first_bit) % SN_SPACE;
     else
       undefine first;
     endif;
-    emit := stop_at < 2 | prefix[1] & o.runs_last;
+    run_end := (2 * o.granule_q + stop_at) % SN_SPACE;
+    emit := stop_at < 2 | (o.run_open | bit_found) & o.last_q;
     can_emit := !o.cq_valid | cq_ready;
+    for i: lane_bit_t do
+      left[i] := stop_at < 2 & mask[i] & i > stop_at;
+    endfor;
+
     if emit & can_emit then
-      run_end := (2 * o.runs_granule + stop_at) % SN_SPACE;
-      check_entry(!sel_failed, first, dist(first, run_end));
-      r.cq_acked := !sel_failed;
+      check_entry(!select_failed, first, dist(first, run_end));
+      r.cq_acked := !select_failed;
       r.cq_first := first;
       r.cq_count := dist(first, run_end);
-      r.cq_valid := true;
-      emitted := true;
       r.run_open := false;
-      undefine r.run_first;
-      undefine r.run_acked;
-      for i: 0..1 do
-        if i <= stop_at then m[i] := false; endif;
-      endfor;
-    elsif !emit & prefix[1] then
+    elsif !emit & (o.run_open | bit_found) then
       r.run_open := true;
       r.run_first := first;
-      r.run_acked := !sel_failed;
-      m[0] := false;
-      m[1] := false;
+      r.run_acked := !select_failed;
     endif;
+
     if !emit | can_emit then
-      if sel_failed then r.failed_mask := m; else r.acked_mask := m; endif;
-    endif;
-    r.runs_busy := exists i: lane_bit_t do r.failed_mask[i] | r.acked_mask[i] endexists
-                   | emit & !can_emit;
-    if !r.runs_busy then
-      undefine r.runs_granule;
-      undefine r.runs_last;
+      if select_failed then
+        r.failed_q := left;
+        r.busy := left[0] | left[1] | o.acked_q[0] | o.acked_q[1];
+      else
+        r.acked_q := left;
+        r.busy := left[0] | left[1];
+      endif;
     endif;
   endif;
-  if o.cq_valid & cq_ready & !emitted then
+  if start then
+    -- reference: a run never joins the runs of an earlier result
+    if o.slot_first then
+      last_valid := false;
+      undefine last_end;
+      undefine last_acked;
+    endif;
+    r.busy := true;
+    r.failed_q := o.slot_failed;
+    r.acked_q := o.slot_acked;
+    r.granule_q := o.slot_granule;
+    r.last_q := o.slot_last;
+  endif;
+  if o.busy & emit & can_emit then
+    r.cq_valid := true;
+  elsif cq_ready then
     r.cq_valid := false;
-    undefine r.cq_acked;
-    undefine r.cq_first;
-    undefine r.cq_count;
   endif;
+  if load then
+    r.slot_valid := true;
+    r.slot_failed := failed;
+    r.slot_acked := acked;
+    r.slot_granule := o.granule;
+    r.slot_last := o.remaining = 1 | o.need = beats;
+    r.slot_first := o.first_lane;
+  elsif start then
+    r.slot_valid := false;
+  endif;
+
+  -- hold of the last beat, from the state that the next cycle is sure to have
+  if o.final_held & o.phase = LANE & o.op = OP_RESULT & !advance & !consume
+     & !o.slot_valid & !o.busy then
+    held_idle := true;
+  else
+    held_idle := false;
+  endif;
+  r.final_held := false;
+  if o.result_busy
+     & (o.phase = PLAN | o.phase = READ | o.phase = WAIT | o.phase = FILL | o.phase = LANE
+        | o.phase = WRITE) then
+    beats := beats_of(o.op_length);
+    if o.phase = PLAN then
+      chunk_next := 0;
+      reached := false;
+    else
+      if consume then chunk_next := o.chunk + 1; else chunk_next := o.chunk; endif;
+      reached := !o.slot_valid & !o.busy & !load & o.need >= 0 & o.need >= beats - 1;
+    endif;
+    r.final_held := chunk_next = beats - 1 & !reached;
+  endif;
+  assert !(held_idle & r.final_held) "last beat held with the encoder empty";
+
+  -- session write of the last FINISH
+  if o.store_valid then
+    if o.store_start_enable then
+      r.start := o.store_start;
+      r.unacked := o.store_unacked;
+    endif;
+    if o.store_next_enable then
+      r.next := o.store_next;
+      r.unacked := o.store_unacked;
+    endif;
+  endif;
+  r.store_valid := false;
 
   -- engine
   switch o.phase
   case IDLE:
-    last_valid := false;
-    undefine last_end;
-    undefine last_acked;
     if o.commit_valid then
       r.op := OP_COMMIT;
       r.op_target := o.commit_next;
-      r.commit_valid := false;
-      undefine r.commit_next;
       r.phase := LOAD;
     elsif o.request_valid then
       if o.request_retx then
@@ -398,21 +536,17 @@ begin
       else
         r.op := OP_WINDOW;
       endif;
-      r.request_valid := false;
-      undefine r.request_retx;
-      undefine r.request_from;
       r.phase := LOAD;
     elsif o.beat_full then
       r.op := OP_RESULT;
       r.op_ba := o.header_ba;
       r.op_ssn := o.header_ssn;
-      r.op_code := o.header_code;
+      r.op_length := o.header_length;
       r.result_busy := true;
       r.ended := o.beat_last;
-      r.beat_full := take_beat;
       undefine r.header_ba;
       undefine r.header_ssn;
-      undefine r.header_code;
+      undefine r.header_length;
       r.phase := LOAD;
     endif;
 
@@ -426,55 +560,42 @@ begin
     r.found := false;
     r.chunk := 0;
     r.carry := false;
+    r.first_lane := true;
+    walk := false;
     switch o.op
     case OP_WINDOW:
-      r.phase := FINISH;
     case OP_COMMIT:
       r.range_low := o.op_next;
       r.range_high := o.op_target;
-      if o.op_target = o.op_next then r.phase := FINISH; else r.phase := READ; endif;
+      walk := o.op_target != o.op_next;
     case OP_RETX:
       r.range_low := o.op_target;
       r.range_high := o.op_next;
-      if dist(o.op_start, o.op_target) < dist(o.op_start, o.op_next) then
-        r.phase := READ;
-      else
-        r.phase := FINISH;
-      endif;
+      walk := dist(o.op_start, o.op_target) < dist(o.op_start, o.op_next);
     case OP_RESULT:
       r.range_low := o.op_start;
       r.range_high := o.op_next;
       d := dist(o.op_start, o.op_ssn);
-      r.op_ahead := d < HALF;
       b := SN_SPACE - d;
-      assert (o.header_ok & o.op_pending) = (arrived_pending & !before_after)
-             "result applied against the order of arrival";
-      if o.header_ok & o.op_pending then
+      stale := d >= HALF & b >= length_of(o.op_length);
+      apply := o.header_ok & o.op_pending;
+      assert apply = (arrived_pending & !before_after) "result applied against the order of arrival";
+      if apply then
         assert o.op_start = spec_start & o.op_next = spec_done_next "engine read a stale window";
       endif;
-      if !(o.header_ok & o.op_pending) then
-        r.op_clear := false;
-        r.phase := DRAIN;
-      elsif !o.op_ba then
-        r.op_clear := true;
-        r.phase := DRAIN;
-      elsif d >= HALF & b >= length_of(o.op_code) then
-        r.op_clear := true;
-        r.op_ahead := false;
-        r.phase := DRAIN;
-      else
-        r.op_clear := true;
-        if o.op_start = o.op_next then r.phase := DRAIN; else r.phase := READ; endif;
-        -- reference: failures before the SSN
-        if d < HALF then
-          for k: 0..WINDOW-1 do
-            x := (o.op_start + k) % SN_SPACE;
-            if k < d & k < dist(o.op_start, o.op_next) & spec_tx[x % STORAGE] then
-              expected[x % STORAGE] := FAILED;
-              spec_tx[x % STORAGE] := false;
-            endif;
-          endfor;
-        endif;
+      r.op_ahead := d < HALF;
+      r.op_clear := apply;
+      r.op_walked := apply & o.op_ba & !stale;
+      walk := r.op_walked & o.op_start != o.op_next;
+      -- reference: failures before the SSN
+      if r.op_walked & d < HALF then
+        for k: 0..WINDOW-1 do
+          x := (o.op_start + k) % SN_SPACE;
+          if k < d & k < dist(o.op_start, o.op_next) & spec_tx[x % STORAGE] then
+            expected[x] := FAILED;
+            spec_tx[x % STORAGE] := false;
+          endif;
+        endfor;
       endif;
       if d < HALF then
         r.need := 0 - (o.op_ssn / 2 + GRANULES - o.op_start / 2) % GRANULES;
@@ -482,9 +603,14 @@ begin
         r.need := (o.op_start / 2 + GRANULES - o.op_ssn / 2) % GRANULES;
       endif;
     endswitch;
-    if r.phase = READ then
+    if walk then
       r.granule := r.range_low / 2;
       r.remaining := ((r.range_low % 2) + dist(r.range_low, r.range_high) + 1) / 2;
+      r.phase := READ;
+    elsif o.op = OP_RESULT then
+      r.phase := DRAIN;
+    else
+      r.phase := FINISH;
     endif;
 
   case READ:
@@ -500,91 +626,52 @@ begin
     r.phase := LANE;
 
   case LANE:
-    lane := o.granule % 2;
-    for i: 0..1 do
-      t[i] := o.work[2 * lane + i] & in_range(o.granule, i, o.range_low, o.range_high);
-    endfor;
-    advance := true;
     switch o.op
     case OP_COMMIT:
-      for i: 0..1 do
-        if in_range(o.granule, i, o.range_low, o.range_high) then
+      for i: lane_bit_t do
+        if range[i] then
           r.work[2 * lane + i] := true;
         endif;
       endfor;
     case OP_RETX:
-      hit := t[0] | t[1];
-      if hit then
+      if !o.found & (live[0] | live[1]) then
         r.found := true;
-        if t[0] then hit_sn := 2 * o.granule; else hit_sn := 2 * o.granule + 1; endif;
-        r.new_start := hit_sn;
+        if live[0] then r.new_start := 2 * o.granule; else r.new_start := 2 * o.granule + 1; endif;
       endif;
     case OP_WINDOW:
       error "window request in a walk";
     case OP_RESULT:
-      -- chunk j holds granule op_ssn/2 + j
-      available := o.chunk >= beats_of(o.op_code) | o.beat_full;
-      use_chunk := o.chunk = o.need & o.chunk <= beats_of(o.op_code);
-      if o.runs_busy | o.chunk < o.need & o.chunk <= beats_of(o.op_code) | use_chunk & !available then
-        advance := false;
-      endif;
-      if o.chunk <= beats_of(o.op_code) & o.chunk <= o.need & available & !o.runs_busy then
+      if consume then
         r.chunk := o.chunk + 1;
-        if o.chunk < beats_of(o.op_code) then
-          r.beat_full := take_beat;
+        r.carry := needs_beat & o.beat_full & o.beat[0] & o.op_ssn % 2 = 1;
+        if needs_beat & o.beat_full then
           r.ended := o.beat_last;
-          r.carry := o.beat[0] & o.op_ssn % 2 = 1;
-        else
-          r.carry := false;
         endif;
       endif;
-      for i: 0..1 do
-        chunk_bits[i] := false;
-      endfor;
-      if use_chunk & available then
-        if o.op_ssn % 2 = 1 then
-          chunk_bits[0] := o.carry;
-          chunk_bits[1] := o.chunk < beats_of(o.op_code) & o.beat[1];
-        else
-          chunk_bits[0] := o.chunk < beats_of(o.op_code) & o.beat[0];
-          chunk_bits[1] := o.chunk < beats_of(o.op_code) & o.beat[1];
-        endif;
-      endif;
-      for i: 0..1 do
-        failed[i] := t[i] & o.op_ahead & (o.need < 0 | o.need = 0 & i < o.op_ssn % 2);
-        acked[i] := t[i] & chunk_bits[i] & !failed[i];
-      endfor;
       if advance then
-        r.failed_mask := failed;
-        r.acked_mask := acked;
-        r.runs_busy := true;
-        r.runs_granule := o.granule;
-        r.runs_last := o.remaining = 1;
-        r.need := o.need + 1;
-        for i: 0..1 do
+        for i: lane_bit_t do
           r.work[2 * lane + i] := o.work[2 * lane + i] & !failed[i] & !acked[i];
         endfor;
-        if !o.found then
-          if t[0] & !failed[0] & !acked[0] then
-            r.found := true;
-            r.new_start := 2 * o.granule;
-          elsif t[1] & !failed[1] & !acked[1] then
-            r.found := true;
-            r.new_start := 2 * o.granule + 1;
-          endif;
+        r.need := o.need + 1;
+        if !o.found & (kept[0] | kept[1]) then
+          r.found := true;
+          if kept[0] then r.new_start := 2 * o.granule; else r.new_start := 2 * o.granule + 1; endif;
         endif;
       endif;
     endswitch;
     if advance then
       r.granule := (o.granule + 1) % GRANULES;
       r.remaining := o.remaining - 1;
-      if o.op = OP_RETX & r.found then
+      r.first_lane := false;
+      if o.op = OP_RETX & (live[0] | live[1]) then
         r.phase := FINISH;
       elsif o.remaining = 1 | lane = 1 then
-        if o.op = OP_RETX then
-          if o.remaining = 1 then r.phase := FINISH; else r.phase := READ; endif;
-        else
+        if o.op != OP_RETX then
           r.phase := WRITE;
+        elsif o.remaining = 1 then
+          r.phase := FINISH;
+        else
+          r.phase := READ;
         endif;
       endif;
     endif;
@@ -601,17 +688,20 @@ begin
 
   case DRAIN:
     if o.beat_full then
-      r.beat_full := take_beat;
       r.ended := o.beat_last;
     endif;
-    if o.ended & !o.runs_busy then
+    if o.ended then
       r.phase := FINISH;
     endif;
 
   case FINISH:
     switch o.op
     case OP_COMMIT:
-      r.next := o.op_target;
+      r.store_valid := true;
+      r.store_start_enable := false;
+      r.store_next_enable := true;
+      r.store_next := o.op_target;
+      r.store_unacked := o.op_target != o.op_start;
       assert o.op_next = spec_done_next "commit applied to a stale next";
       for k: 0..WINDOW-1 do
         if k < dist(spec_done_next, o.op_target) then
@@ -625,6 +715,7 @@ begin
     case OP_WINDOW:
       assert o.op_start = spec_start & o.op_next = spec_next "window response stale";
       assert packer = P_WINDOW "unexpected window response";
+      r.response_valid := true;
       packer := P_WALK;
       packer_start := o.op_start;
       packer_next := o.op_next;
@@ -638,29 +729,33 @@ begin
         assert o.new_start = (o.op_target + d) % SN_SPACE "retransmission search found the wrong SN";
       endif;
       assert packer = P_RETX "unexpected retransmission response";
+      r.response_valid := true;
       packer := P_WALK;
     case OP_RESULT:
-      if o.op_clear then
-        if o.found then
-          r.start := o.new_start;
-        elsif o.op_ba & (o.op_ahead | SN_SPACE - dist(o.op_start, o.op_ssn) < length_of(o.op_code)) then
-          r.start := o.op_next;
-        endif;
-        if o.header_ok then
-          assert !commit_after "an older result cleared a newer commit's pending flag";
-          r.pending := false;
-          ppdu_out := false;
-        endif;
+      session_start := o.op_start;
+      if o.op_walked then
+        if o.found then session_start := o.new_start; else session_start := o.op_next; endif;
+        r.store_valid := true;
+        r.store_start_enable := true;
+        r.store_start := session_start;
+        r.store_next_enable := false;
+        r.store_unacked := o.found;
+      endif;
+      clear_pending := o.op_clear & o.header_ok;
+      if clear_pending then
+        assert !commit_after "an older result cleared a newer commit's pending flag";
       endif;
       d := spec_first(o.op_start, o.op_next);
       if o.op_clear & o.op_ba then
         if d < SN_SPACE then spec_start := (o.op_start + d) % SN_SPACE; else spec_start := o.op_next; endif;
       endif;
-      assert r.start = spec_start "window start differs from the reference";
+      assert session_start = spec_start "window start differs from the reference";
       assert forall k: slot_t do
         r.bank[(k / 4)][k % 4] = spec_tx[k]
       endforall "result left the bitmap wrong";
-      assert forall k: slot_t do expected[k] = NONE | r.cq_valid endforall "retirement without entry";
+      if o.op_ba then
+        assert beat_index = beats_of(o.op_length) & !o.beat_full "result finished before its last beat";
+      endif;
       r.result_busy := false;
       undefine beat_index;
       undefine arrived_pending;
@@ -669,9 +764,10 @@ begin
       undefine r.ended;
       undefine r.op_ba;
       undefine r.op_ssn;
-      undefine r.op_code;
+      undefine r.op_length;
       undefine r.op_ahead;
       undefine r.op_clear;
+      undefine r.op_walked;
       undefine r.header_ok;
     endswitch;
     r.phase := IDLE;
@@ -682,6 +778,7 @@ begin
     undefine r.op_pending;
     undefine r.granule;
     undefine r.remaining;
+    undefine r.first_lane;
     undefine r.range_low;
     undefine r.range_high;
     undefine r.word_bank;
@@ -697,32 +794,73 @@ begin
     endfor;
   endswitch;
 
-  if r.phase = IDLE & o.phase = FINISH & !r.beat_full then
+  -- pending flag, a commit outranks an abort or a clear
+  if commit_in then
+    r.pending := true;
+  elsif abort_in | clear_pending then
+    r.pending := false;
+    ppdu_out := false;
+  endif;
+
+  -- reference: no run is in progress outside a result with the encoder empty
+  if !r.result_busy & !r.slot_valid & !r.busy then
+    last_valid := false;
+    undefine last_end;
+    undefine last_acked;
+  endif;
+
+  -- registers that hold nothing of use
+  if !r.beat_full then
     undefine r.beat;
     undefine r.beat_last;
+  endif;
+  if !r.store_valid then
+    undefine r.store_start_enable;
+    undefine r.store_start;
+    undefine r.store_next_enable;
+    undefine r.store_next;
+    undefine r.store_unacked;
+  endif;
+  if !r.slot_valid then
+    undefine r.slot_failed;
+    undefine r.slot_acked;
+    undefine r.slot_granule;
+    undefine r.slot_last;
+    undefine r.slot_first;
+  endif;
+  if !r.busy then
+    undefine r.granule_q;
+    undefine r.last_q;
   endif;
   if !r.run_open then
     undefine r.run_first;
     undefine r.run_acked;
   endif;
+  if !r.cq_valid then
+    undefine r.cq_acked;
+    undefine r.cq_first;
+    undefine r.cq_count;
+  endif;
 end;
 
 -- a clock edge; events: 0 none, 1 and 2 commit of that many new MPDUs,
 -- 3 window request, 4 retransmission request from start, 5 from next,
--- 6 abort. cq_ready low matters only
--- while an entry waits, and the bits of a following beat only when a beat
--- is taken, so both vary only then. a packer that holds a window acts at once
+-- 6 abort. the bits of a following beat matter only when a beat is taken,
+-- so they vary only then. a packer that holds a window acts in the cycle
+-- after its response, which the RTL registers.
+-- cq_ready goes low only while an entry waits and a result is in the
+-- engine. low in any cycle with an entry waiting, the model has more than
+-- 66 million states.
 ruleset event: event_t; cq_ready: boolean; next_bits: 0..3 do
   rule "clock"
-    (cq_ready | r.cq_valid)
+    (cq_ready | r.cq_valid & r.result_busy)
     & (next_bits = 0 | mac_valid & mac_left > 0)
-    & ((event = 0 & packer != P_WALK)
-    | (event = 1 | event = 2) & packer = P_WALK & !r.commit_valid
+    & ((event = 0 & (packer != P_WALK | r.response_valid))
+    | (event = 1 | event = 2) & packer = P_WALK & !r.response_valid & !r.commit_valid
       & dist(packer_start, (packer_next + event) % SN_SPACE) <= WINDOW
     | event = 3 & packer = P_IDLE & !r.pending & !r.request_valid
-    | event = 4 & packer = P_WALK
-      & dist(packer_start, (packer_start + event - 4) % SN_SPACE) <= dist(packer_start, packer_next)
-    | event = 5 & packer = P_WALK
+    | event = 4 & packer = P_WALK & !r.response_valid
+    | event = 5 & packer = P_WALK & !r.response_valid
     | event = 6 & ppdu_out)
   ==>
   begin
@@ -744,7 +882,7 @@ begin
 end;
 
 -- the MAC offers a header of any kind, then the result's bitmap beats
-ruleset ba: boolean; k: 0..4; code: code_t do
+ruleset ba: boolean; k: 0..4; code: length_t do
   rule "header"
     !mac_valid & mac_left = 0 & !r.result_busy
     & (ba & code != 2 | !ba & k = 0 & code = 0)
@@ -753,7 +891,7 @@ ruleset ba: boolean; k: 0..4; code: code_t do
     mac_valid := true;
     mac_ba := ba;
     mac_ssn := (r.start + header_offset(k)) % SN_SPACE;
-    mac_code := code;
+    mac_length := code;
     if ba then
       mac_left := beats_of(code);
       mac_last := false;
@@ -769,6 +907,8 @@ begin
   r.start := 0;
   r.next := 0;
   r.pending := false;
+  r.unacked := false;
+  r.store_valid := false;
   for q: bank_t do
     for i: bit_t do
       r.bank[q][i] := false;
@@ -776,24 +916,28 @@ begin
   endfor;
   r.commit_valid := false;
   r.request_valid := false;
+  r.response_valid := false;
   r.beat_full := false;
   r.result_busy := false;
+  r.final_held := false;
   r.phase := IDLE;
-  r.runs_busy := false;
-  r.failed_mask[0] := false;
-  r.failed_mask[1] := false;
-  r.acked_mask[0] := false;
-  r.acked_mask[1] := false;
+  r.slot_valid := false;
+  r.busy := false;
+  for i: lane_bit_t do
+    r.failed_q[i] := false;
+    r.acked_q[i] := false;
+  endfor;
   r.run_open := false;
   r.cq_valid := false;
-  r.header_ok := false;
 
   packer := P_IDLE;
   mac_valid := false;
   mac_left := 0;
   for k: slot_t do
     spec_tx[k] := false;
-    expected[k] := NONE;
+  endfor;
+  for x: sn_t do
+    expected[x] := NONE;
   endfor;
   spec_start := 0;
   spec_next := 0;
@@ -809,8 +953,30 @@ begin
 endstartstate;
 
 invariant "session state matches the reference between operations"
-  r.phase = IDLE -> r.start = spec_start & r.next = spec_done_next
-                    & (r.commit_valid | r.next = spec_next);
+  r.phase = IDLE & !r.store_valid
+  -> r.start = spec_start & r.next = spec_done_next & r.unacked = (r.start != r.next)
+     & (r.commit_valid | r.next = spec_next);
+
+invariant "session read before its write landed"
+  r.phase = LOAD -> !r.store_valid;
+
+invariant "bank word filled from a stale read"
+  r.phase = FILL -> forall i: bit_t do r.capture[r.word_bank][i] = r.bank[r.word_bank][i] endforall;
+
+-- every beat taken is either in the beat register or consumed as its chunk
+invariant "result beat lost or taken twice"
+  r.result_busy
+  & (r.phase = READ | r.phase = WAIT | r.phase = FILL | r.phase = LANE | r.phase = WRITE)
+  -> beat_index = (r.beat_full ? 1 : 0)
+                  + (r.chunk > beats_of(r.op_length) ? beats_of(r.op_length) : r.chunk);
+
+invariant "walk waits for the encoder after the last beat"
+  r.result_busy & r.phase = LANE & (r.ended | r.beat_full & r.beat_last)
+  & r.chunk <= beats_of(r.op_length)
+  -> !r.slot_valid | !r.busy;
+
+invariant "retirement without entry"
+  !r.result_busy & !r.slot_valid & !r.busy -> forall x: sn_t do expected[x] = NONE endforall;
 
 -- the engine waits only for beats that the MAC still owes, so with the
 -- completion queue draining it always returns to IDLE
