@@ -5,8 +5,9 @@ The plan and the specification's limits were read against the requirements,
 and every fault below was shown with a concrete case. Rows R1 to R14 come from
 the first reading, which worked through ordinary operation, limits, errors,
 mode changes and the budgets. Rows C1 to C6 come from a second reading of the
-plan. Rows F1 to F3 are defects of the frozen RTL, each fixed after the freeze
-with the bench run that shows it. Each fix is now part of the specification or the plan. The testbench
+plan. Rows F1 to F3 come after the RTL freeze: two defects of the frozen RTL,
+each fixed with the bench run that shows it, and a model that had fallen
+behind the RTL. Each fix is now part of the specification or the plan. The testbench
 runs named below are described in ``testbench.rst``, and the layout runs in
 ``runs/``. A check that does not exist yet is marked planned.
 
@@ -258,3 +259,15 @@ runs named below are described in ``testbench.rst``, and the layout runs in
        side selects its generation bit by a case on the ID. Synthesis now
        reports no read past an array's end.
      - equiv and rtl checks of the sign-off, and the four-state X check
+   * - F3
+     - The Murphi model of the window pipeline was written before the
+       encoder's slot and the hold of a result's last beat were added to the
+       RTL. A fault in either, such as a last beat taken while the encoder
+       still holds runs of the result, was outside every model.
+     - moderate
+     - The model follows the RTL cycle by cycle, slot and hold included, with
+       checks for a lost or repeated beat, a stale bank word, a session read
+       before its write lands and a last beat held with the encoder empty.
+       It finds no counterexample against the RTL (``unit_window.rst``).
+     - ``make model``; a model without the hold is caught, and case M12 of
+       ``tests/cases/murphi_cases.rst`` comes from it
