@@ -49,7 +49,9 @@ of different IDs, keeps bursts of one ID in order and inserts random gaps on
 both channels. An injected error answers the next read of one word, by the
 walk (ID 3) or by a fetch (ID 0 to 2), and is then spent. A run can also
 limit the number of descriptor beats returned to the walk, so that the walk
-waits on the rest until a reset of clk_noc drops them.
+waits on the rest until a reset of clk_noc drops them. It can likewise hold
+back the payload reads of one radio, together with every later read of that
+radio's ID, until it lets them go.
 
 Keeping the model in step
 -------------------------
@@ -243,6 +245,27 @@ Plusargs              What the run checks                           Findings
                       outstanding behind a slow ``arready``, and
                       rst_phy6_n with a short PPDU at the port
                       and an empty one behind it.
++test=flush_held      Four rounds of rst_phy2_n while radio 0       R6, C2,
++seed=10              beats wait in the fabric FIFO. A radio 1      F1
+                      PPDU of about 20 MPDUs, each with a payload
+                      error, goes to a port that holds ``ready``
+                      low, so that the stream's queue of errored
+                      ends fills, the fetcher holds the next
+                      errored end and the beats behind it wait. A
+                      radio 0 PPDU of three 400-byte MPDUs is
+                      fetched meanwhile, and the memory holds its
+                      payload back until 400 ns before the reset.
+                      The run notes how many of those words the
+                      block took. The pulse starts 0.3 ns after a
+                      clk_core edge and lasts a whole number of
+                      clk_core periods, four successive counts
+                      from 56 to 67, so that the flush length
+                      takes each parity twice. The radio 0 PPDU is
+                      lost, its MPDUs go out again in a TXOP
+                      issued after the reset, and the radio 1 port
+                      then takes 30 to 100% of the beats.
+                      ERROR_INFO and PAYLOAD_ERROR are checked
+                      after each round.
 +test=registers       ID, reserved bits, PSLVERR on unlisted        none
 +seed=7               addresses and out-of-range table commands,
                       table writes and reads while radio 2
@@ -285,9 +308,9 @@ Where the interface leaves room, the bench takes these readings:
 Surviving mutants
 -----------------
 
-Three mutants of the sign-off's mutant check survive every run. They are
-numbered as the check draws them. None of them changes what the ports show
-under the rules of ``interface.rst``.
+Two mutants of the sign-off's mutant check survive every run. They are
+numbered as the check draws them. Neither changes what the ports show under
+the rules of ``interface.rst``.
 
 * 12, ``rtl/txagg_fetch_noc.sv:84``, bit 0 of the last ID granted by the AXI
   manager inverted. The address channel then serves radio 1 (ID 1) and the
@@ -298,20 +321,7 @@ under the rules of ``interface.rst``.
   and the walk keeps at most four bursts in flight. The requests waiting
   inside the block are not seen at the ports, so a test needs an order among
   IDs in the interface and a unit bench of the AXI manager.
-* 16, ``rtl/txagg_fetch_core.sv:94``, the flush flag of radio 0 stuck at 0.
-  The generation bit of radio 0 then toggles in every cycle of a flush instead
-  of once, and after a flush of an even number of clk_core cycles it is back
-  at its old value. The bit only serves to drop beats of bursts issued before
-  a flush that reach the core after it. The AXI manager already discards every
-  beat of the radio's bursts that are open while it sees the radio's reset,
-  and the same reset clears the radio's fetch command queue, so no such beat
-  reaches the core after a flush of 50 ns or more. An RTL copy that reports
-  such a beat reports none in any run, and twelve rst_phy2_n pulses of 55 to
-  95 ns, stepped by one clk_core period, with radio 0 fetches outstanding do
-  not show the mutant. A test would need the fabric FIFO to still hold radio 0
-  beats when the flush ends, and the core holds back the beats of other radios
-  only for staging bank conflicts, which last a cycle or two.
-* 101, ``rtl/txagg_async_fifo.sv:43`` in the walk command queue
+* 100, ``rtl/txagg_async_fifo.sv:43`` in the walk command queue
   (``u_fetch.g_cmd[3]``), the read side's reset seen as always asserted by the
   write side. The write pointer then clears as soon as the write side's own
   reset acts, not once it has seen the read side in reset too. Both rst_core_n
@@ -320,3 +330,22 @@ under the rules of ``interface.rst``.
   reaches the read side at least 3.1 ns after the reset pin falls, and the
   read side is in reset from 2.5 ns at the latest. Only a reset pulse of a few
   nanoseconds could show the mutant, and the interface requires 50 ns.
+
+Mutant 16, ``rtl/txagg_fetch_core.sv:99``, the flush flag of radio 0 stuck at
+0, survived until the flush_held run was added. The generation bit of radio 0
+then toggles in every cycle of a flush instead of once, and after a flush of
+an even number of clk_core cycles it is back at its old value. Beats of radio
+0 bursts issued before the flush that reach the core after it are then taken
+as new. The AXI manager discards the beats of the radio's open bursts once it
+sees the reset, so only beats that are already in the fabric FIFO and stay
+there for the whole flush can show the mutant. Since fix F1 the core holds an
+errored end while the stream's queue of errored ends for its radio is full,
+and every beat behind it waits in the FIFO for as long as the PHY port keeps
+``ready`` low. The flush_held run places radio 0 payload behind such an end
+on radio 1 and pulses rst_phy2_n for four successive whole numbers of clk_core
+periods. An RTL copy that reports every radio 0 beat dropped by its
+generation bit shows all 75 words of each round dropped after the flush, and
+a flush length of exactly the pulse's period count, in seeds 1, 3, 5 and 10.
+The mutant check catches the mutant with this run. With the pulses of 59 to
+62 periods of seed 10, radio 0 sends wrong bytes in the rounds of 60 and 62
+cycles and none in those of 59 and 61.
