@@ -1,73 +1,153 @@
 Melanite-TXAGG integration notes
 ================================
 
-The SoC top holds one instance of ``txagg``, a flat hard block of about 271 x
-181 um in ASAP7. Its outline is set from the first synthesis and frozen at RTL
-freeze. The fabric connects on the west edge, the MAC, APB and receive DMA on
-the north edge, the three PHYs on the east edge, and the receive DMA's onward
-bus and the test controller on the south edge. The ports and registers are
-specified in the interface document, and the pin sides, port budgets and grid
-in the plan.
+The SoC top holds one instance of ``txagg``, a flat hard block in ASAP7 whose
+die is 315.738 x 211.140 um (66,665 um2), with the core 1.08 um inside each
+edge. The outline was frozen with the RTL and is the one built. The fabric
+connects on the west edge, the MAC, APB and receive DMA input on the north
+edge, the three PHYs on the east edge, and the receive DMA's onward bus and
+the test controller on the south edge. The ports and registers are specified
+in ``interface.rst``. Figures below come from run r11 (``runs/``) unless a
+row names another run; figures that rest on the SRAM macros' typical-only
+views or on their stated power are estimates.
+
+Pins
+----
+
+Signal pins are on M4 and M6 on the west and east edges and on M5 and M7 on
+the north and south edges. The pin file of the views gives the edge, layer and
+centre of every pin.
+
+=====  ========================================================  =====
+Edge   Ports                                                     Pins
+=====  ========================================================  =====
+West   ``axi_*``, ``clk_noc``, ``rst_noc_n``                     185
+North  ``ba_*``, ``txop_*``, ``apb_*``, ``irq``, ``clk_core``,   432
+       ``rst_core_n``, ``clk_apb``, ``rst_apb_n``,
+       ``rxdma_in_*``
+East   ``phy6_*``, ``phy5_*``, ``phy2_*``, ``clk_phy6``,           117
+       ``clk_phy5``, ``clk_phy2`` and their resets
+South  ``rxdma_out_*``, ``scan_in``, ``scan_out``, ``scan_en``,   291
+       ``test_mode``
+=====  ========================================================  =====
+
+The supply pins are the VDD and VSS straps on M9 (58 of each), which cover
+the whole block.
 
 Hand-off views
 --------------
 
+``make views`` writes every view into ``build/views`` from the routed
+database. The timing models are written in one session for each corner and
+mode, so that no model takes another corner's delays. None of the views is
+committed: each is rebuilt from the committed files.
+
 ======================  ======================================================
-View                    Contents
+File                    Contents
 ======================  ======================================================
-Routed database         the block's final OpenROAD database
-GDS                     the layout with the SRAM macros merged in
-LEF                     outline, pins with layer and position, the VDD and VSS
-                        straps on M9 as supply pins, obstructions on M1 to M8
-Liberty                 a timing model of the block, one file for each corner
-                        (SS and FF), functional mode
-Netlist                 the routed Verilog netlist, with scan flops, lockup
-                        latches and clock trees
-SPEF                    the extracted parasitics of the routed block
-SDC                     one file for each mode (``func`` and ``shift``)
-Scan chain order        the flops of each chain from ``scan_in`` to
-                        ``scan_out``, with the lockup latches and the inversion
-                        from ``scan_in`` to each flop
-Pin placement           edge, layer and position of every pin, the
-                        pass-through pins included
+txagg.odb, txagg.def    the routed database, and the same layout as DEF
+txagg.gds               the layout; the SRAM macros are placed as cells with no
+                        layout of their own, because the kit has none for them
+txagg.lef               outline, pins with layer and position, VDD and VSS as
+                        supply pins with their M9 straps, obstructions on M1 to
+                        M9
+txagg_slow_func.lib,    timing models at SS and FF of functional mode
+txagg_fast_func.lib
+txagg_slow_shift.lib,   timing models at SS and FF of scan shift, with the
+txagg_fast_shift.lib    arcs from each ``scan_in`` to its first flop and from
+                        the last flop to ``scan_out``, each against the clock
+                        root of that flop
+txagg.v                 the routed netlist, with scan flops, lockup latches and
+                        clock trees
+txagg_slow.spef,        the extracted parasitics; sign-off extracts both
+txagg_fast.spef         corners with one set of RC rules, so the files are equal
+txagg_func.sdc,         the constraints of each mode as the block was closed
+txagg_shift.sdc
+scan_chains.txt         each chain from ``scan_in`` to ``scan_out``: flops in
+                        shift order, lockup latches, clock root, and whether
+                        the bit is inverted against ``scan_in``
+txagg.pins              edge, layer and position of every pin
 ======================  ======================================================
 
-The views are produced by the Makefile from the routed database once the
-layout exists. No layout has been made yet, so none of these views has been
-delivered. Figures in the Liberty model that rest on the typical-only SRAM
-views are estimates.
+The models leave out ``scan_en`` and ``test_mode``, which both modes hold by
+case analysis, and the ``-through`` exceptions of the functional constraints,
+so the arcs of ``scan_out`` and of the lockup latches in the functional model
+are tighter than the constraints. Every arc through an SRAM macro is an
+estimate.
 
 Clocks and resets
 -----------------
 
-The SoC must provide six mutually asynchronous clocks, each at its port.
+The SoC provides six mutually asynchronous clocks, each at its port.
 
-=========  ==========  ==============  =====
-Clock      Frequency   Source          Edge
-=========  ==========  ==============  =====
-clk_core   1.0625 GHz  SoC PLL         north
-clk_noc    800 MHz     fabric PLL      west
-clk_phy6   640 MHz     6 GHz radio     east
-clk_phy5   320 MHz     5 GHz radio     east
-clk_phy2   160 MHz     2.4 GHz radio   east
-clk_apb    200 MHz     peripheral PLL  north
-=========  ==========  ==============  =====
+=========  ==========  ==============  =====  ==============================
+Clock      Frequency   Source          Edge   Insertion at SS (r11)
+=========  ==========  ==============  =====  ==============================
+clk_core   1.0625 GHz  SoC PLL         north  281.2 to 310.9 ps
+clk_noc    800 MHz     fabric PLL      west   323.7 to 343.3 ps
+clk_phy6   640 MHz     6 GHz radio     east   326.2 to 339.7 ps
+clk_phy5   320 MHz     5 GHz radio     east   331.9 to 349.0 ps
+clk_phy2   160 MHz     2.4 GHz radio   east   325.9 to 334.8 ps
+clk_apb    200 MHz     peripheral PLL  north  343.6 to 349.5 ps
+=========  ==========  ==============  =====  ==============================
 
-Port delays count from the mean clock arrival at the block's port registers,
-so the SoC balances its own registers against the insertion delay that the
-Liberty model gives for each clock (for clk_core at most 350 ps at SS). Each
-PHY port must get its radio's clock, or that clock's phase, at the boundary,
-because its budget is half the period each way.
+Port delays count from the mean clock arrival at the block's registers, which
+the timing models carry as the insertion of each clock. The SoC balances its
+own registers against that insertion. Each PHY port must get its radio's
+clock, or that clock's phase, at the boundary, because its budget is half the
+period each way.
 
-Each domain has an active-low reset (``rst_core_n``, ``rst_noc_n``,
-``rst_phy6_n``, ``rst_phy5_n``, ``rst_phy2_n``, ``rst_apb_n``) on the edge of
-its clock. A reset may be asserted and released at any time, independently of
-the others. It must be held low for at least 50 ns with every clock running,
-because both edges are synchronized inside the block and a reset that no clock
-samples has no effect. ``rst_noc_n`` must be asserted together with the
-fabric's reset, because a noc reset ends the block's record of the reads that
-it has outstanding. In functional mode ``test_mode`` and ``scan_en`` are held
-at 0.
+Each domain has an active-low reset on the edge of its clock. A reset may be
+asserted and released at any time, independently of the others, and must be
+held low for at least 50 ns with every clock running. Both edges are
+synchronized into every domain that the reset reaches, and the valid and ready
+outputs of a port are low while the logic behind it is in reset. What a reset
+of one domain alone does at the ports:
+
+=============  ================================================================
+Reset          At the ports
+=============  ================================================================
+rst_core_n     ``txop_ready`` and ``ba_ready`` are low. The AXI manager issues
+               nothing new, keeps an address already offered until
+               ``axi_arready`` and keeps ``axi_rready`` high so that the beats
+               of issued bursts drain. Each PHY port ends a PPDU in progress
+               with one beat with ``PFX_last`` and ``PFX_abort``. APB accesses
+               to core registers complete with ``apb_pslverr``. ``irq`` rises
+               when the reset ends (CORE_RESET).
+rst_noc_n      ``axi_arvalid``, ``axi_rready`` and ``rxdma_out_valid`` are low,
+               and beats at ``rxdma_in_`` are lost. Every PPDU waiting for AXI
+               data ends with one beat with ``PFX_last`` and ``PFX_abort``.
+               It must be asserted together with the fabric's reset.
+rst_phyN_n     ``PFX_valid`` of that radio is low; its PPDU in progress and
+               those admitted but not started are lost, without an abort
+               beat. TXOP starts for the radio are taken and discarded.
+rst_apb_n      ``apb_pready`` and ``irq`` are low, and a core access in
+               progress is abandoned.
+=============  ================================================================
+
+In functional mode ``test_mode`` and ``scan_en`` are held at 0.
+
+What the SoC must meet at each edge
+-----------------------------------
+
+Budgets are the time outside the block, as a share of the period or in ns,
+from the mean clock arrival at the block's registers. Inputs are driven by a
+BUFx4 and outputs see 10 fF, as in sign-off.
+
+=====  ===============================  ================================
+Edge   Interface                        Outside the block, each way
+=====  ===============================  ================================
+West   AXI read manager (clk_noc)       inputs 0.6 ns, outputs 0.56 ns
+North  block-ack and TXOP (clk_core)    0.33 ns
+North  APB and ``irq`` (clk_apb)        2.2 ns
+North  receive DMA input (clk_noc)      0.55 ns
+East   PHY ports (own clock)            half the period
+South  receive DMA output (clk_noc)     0.55 ns
+South  scan ports (test clock)          half the period
+=====  ===============================  ================================
+
+Reset ports are timed only by the 0.6 ns bound on their synchronizers' first
+stage, and ``test_mode`` and ``scan_en`` are static in each mode.
 
 AXI read manager
 ----------------
@@ -87,19 +167,24 @@ ARLEN[7:4]      4'b0    bursts never exceed 16 beats
 The block has no ARLOCK, ARCACHE, ARPROT, ARQOS or ARREGION port, and the SoC
 ties these to the fabric's values for ordinary data reads. The fabric must
 accept 16 outstanding bursts on the IDs 0 to 3, return bursts of one ID in
-order, and may interleave the beats of different IDs.
+order, and may interleave the beats of different IDs. A PPDU streams to its
+PHY without gaps when every burst returns its data within 40 clk_noc cycles
+(50 ns) of its address. Slower memory delays a PPDU's start or leaves gaps
+in it, and so does a PPDU with more than four MPDUs whose payload returns an
+error (``interface.rst``).
 
 Receive DMA pass-through
 ------------------------
 
 The receive DMA's 256-bit write bus and its valid enter at ``rxdma_in_`` on
 the north edge and leave at ``rxdma_out_`` on the south edge, exactly two
-clk_noc cycles later. There is no handshake. The pins lie in a macro-free
-corridor about 25 um wide between the staging row and the east macro groups,
-in the same span of both edges, so the SoC's bus runs straight on to them. The two register stages and their clk_noc branch lie in the corridor,
-and the bus runs on M5 and M7. The SoC must count the two cycles in the
-receive DMA's path. While clk_noc is in reset, ``rxdma_out_valid`` is low and
-beats presented at the input are lost.
+clk_noc cycles later, through two register stages with no handshake. Each
+side has 0.55 ns of the 1.25 ns period outside the block. The pins lie in a
+macro-free corridor about 25 um wide between the staging row and the east
+macro groups, in the same span of both edges, so the SoC's bus runs straight
+on to them. The two register stages and their clk_noc branch lie in the
+corridor, and the bus runs on M5 and M7. While clk_noc is in reset,
+``rxdma_out_valid`` is low and beats presented at the input are lost.
 
 Scan
 ----
@@ -108,27 +193,31 @@ The scan ports are on the south edge: ``test_mode``, ``scan_en``,
 ``scan_in[15:0]`` and ``scan_out[15:0]``. In shift one 200 MHz test clock
 drives all six clock ports, and ``test_mode`` and ``scan_en`` are 1. Test mode
 holds every synchronized reset released, so the chains shift whatever the
-reset ports do; the tester should still hold them high. The 16 chains are of near-equal length. Each
-crosses between clock domains only through a lockup latch, in the order
-clk_phy2, clk_phy5, clk_phy6, clk_apb, clk_noc, clk_core. The scan flops have
-an inverting output, so the test patterns follow the inversions recorded in
-the scan chain order.
+reset ports do; the tester should still hold them high. The 16 chains hold
+2,171 or 2,172 flops each (34,738 in all, r11). Each crosses between clock
+domains only through a lockup latch, in the order clk_phy2, clk_phy5,
+clk_phy6, clk_apb, clk_noc, clk_core: chain 0 holds four lockup latches and
+chain 1 one. The scan flops drive the chain from an inverting output, so
+every chain but 7 and 15 delivers the inverse of what enters it, and the test
+patterns follow the inversions recorded in the scan chain order.
 
 Power
 -----
 
-The block's supply pins are its VDD and VSS straps on M9. The SoC connects
-them through 16 um bump footprints at a 50 um pitch for each rail, placed
-directly over the straps, and the block's IR analysis feeds each rail at the
-points under those footprints. If the SoC feeds the straps in any other way,
-the block's IR run must be repeated with the SoC's feed points. The plan
-estimated the block at 80 mW (55 mW for the 21 SRAMs and about 25 mW of
-logic); the sign-off power check of run r09 reads 197 mW at TT on the
-workload run, 128 mW of it in the macros (their Liberty power and their
-stated power), also an estimate. The block's own static drop in r09 is 1.73%
-on VDD and 2.65% on VSS. No signal of the SoC crosses the block, because the
-block's signals use M2 to M7 and M8 and M9 carry its supply straps (1.7 um
-wide, one VDD and one VSS strap every 5.4 um).
+The block's supply pins are its VDD and VSS straps on M9, 1.7 um wide, one
+of each every 5.4 um. For the static drop figure the block assumes 16 um bump
+footprints at a 50 um pitch for each rail, placed directly over the straps,
+and feeds each rail at the strap points under them (216 points a rail). If
+the SoC feeds the straps in another way, the block's drop run must be
+repeated with the SoC's feed points. The sign-off power check of r11 reads
+197.4 mW at TT on the workload run, 128.1 mW of it in the SRAM macros.
+The macros' figure is their Liberty power plus the power that the
+specification states for each (3 mW for an SRAM, 2 mW for a register file),
+so it is an estimate above the stated assumption. The block's own static drop
+in r11 is 1.72% (12.1 mV) on VDD and 2.64% (18.5 mV) on VSS, both at the
+fabric FIFO in the north-west corner. No signal of the SoC crosses the
+block, because the block's signals use M2 to M7 and M8 and M9 carry its
+supply straps.
 
 Static drops add from the package through the SoC grid to the block's cells,
 so the chip's limit is shared out between the levels. The block's share is

@@ -9,5 +9,10 @@ foreach lef $cell_lefs { read_lef $lef }
 foreach macro $macro_masters { read_lef $platform_dir/lef/$macro.lef }
 read_def $layout
 
-# the supply grid would hide everything under it
-save_image -width 600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $image
+# macros, the corridor and the M7 routing only
+# The supply grid and the lower signal layers would hide the macros and the pass-through corridor under them.
+set hidden {}
+foreach layer {M1 M2 M3 M4 M5 M6 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+  lappend hidden -display_option [list Layers/$layer false]
+}
+save_image -width 600 -display_option {Nets/Power false} -display_option {Nets/Ground false} {*}$hidden $image
