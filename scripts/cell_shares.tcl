@@ -26,6 +26,7 @@ proc main {} {
   set counts [dict create standard 0 slvt 0 delay 0 hold 0 macro 0 tap 0 filler 0]
   set areas [dict create standard 0.0 delay 0.0 hold 0.0 macro 0.0 tap 0.0 filler 0.0]
   set unknown {}
+  set hold_masters {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -53,7 +54,12 @@ proc main {} {
     } elseif {[regexp $hold_pattern [$inst getName]]} {
       dict incr counts hold
       dict set areas hold [expr {[dict get $areas hold] + $area}]
+    } else {
+      continue
     }
+    if {![dict exists $hold_masters $name]} { dict set hold_masters $name [list 0 0.0] }
+    lassign [dict get $hold_masters $name] count sum
+    dict set hold_masters $name [list [incr count] [expr {$sum + $area}]]
   }
   if {[llength $unknown]} { error "[llength $unknown] instances of unexpected class, such as [lindex $unknown 0]" }
   set standard [dict get $counts standard]
@@ -72,6 +78,10 @@ proc main {} {
   puts [format "standard cells %d, %.1f um2" $standard $standard_area]
   puts [format "delay cells %d, %.1f um2" [dict get $counts delay] [dict get $areas delay]]
   puts [format "hold buffers %d, %.1f um2" [dict get $counts hold] [dict get $areas hold]]
+  foreach name [lsort [dict keys $hold_masters]] {
+    lassign [dict get $hold_masters $name] count sum
+    puts [format "hold cell %s %d, %.1f um2" $name $count $sum]
+  }
   puts [format "hold share %.2f%% of standard-cell area, limit %.1f%%" $hold_share $hold_limit]
   puts [format "slvt cells %d, %.2f%% of standard cells, limit %.1f%%" [dict get $counts slvt] $slvt_share $slvt_limit]
   puts [format "taps %d, %.1f um2" [dict get $counts tap] [dict get $areas tap]]
