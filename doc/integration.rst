@@ -8,8 +8,9 @@ connects on the west edge, the MAC, APB and receive DMA input on the north
 edge, the three PHYs on the east edge, and the receive DMA's onward bus and
 the test controller on the south edge. The ports and registers are specified
 in ``interface.rst``. Figures below come from run r11 (``runs/``) unless a
-row names another run; figures that rest on the SRAM macros' typical-only
-views or on their stated power are estimates.
+row names another run. The build of release 1.0 (r12) gave the same layout,
+byte for byte, and the same figures. Figures that rest on the SRAM macros'
+typical-only views or on their stated power are estimates.
 
 Pins
 ----

@@ -7,7 +7,7 @@ F2, flow of ``b7616a8`` with the 50 ps repair margin of r10, views of
 SIGNOFF_THREADS=8 SIGNOFF_ARGS=--record``: synthesis, floorplan on the frozen
 outline, placement, clock trees, routing, ECO, GDS and views, then the whole
 sign-off with the record, then the project's own checks. It took 83 minutes,
-14 of them to GDS. Synthesis, placement and the clock trees were identical to
+7 of them to GDS. Synthesis, placement and the clock trees were identical to
 r10, byte for byte or figure for figure, so the layout is that of r10.
 ``runs/signoff.csv`` holds the figures recorded by this run.
 

@@ -22,6 +22,7 @@ r08  9642c24                   route, sign-off  +36.6           0           -0.8
 r09  a59636b                   route, sign-off  +33.9           0           +6.3 (FF)      0         0    119,752  21,457
 r10  b7616a8                   route, timing    +87.9           0           +6.7 (FF)      0         0    119,460  21,400
 r11  fb6d35d, clean checkout   route, sign-off  +87.9           0           +6.7 (FF)      0         0    119,460  21,400
+r12  56a0c02, release          route, release   +87.9           0           +6.7 (FF)      0         0    119,460  21,400
 ===  ========================  ===============  ==============  ==========  =============  ========  ===  =======  ========
 
 Records: ``r01_sched_candidates.rst``, ``r02_reset_bypass.rst``,
@@ -29,5 +30,5 @@ Records: ``r01_sched_candidates.rst``, ``r02_reset_bypass.rst``,
 ``r05_first_full_layout.rst``, ``r06_slew_margin.rst``,
 ``r07_power_grid.rst``, ``r08_grid_signoff.rst``,
 ``r09_signoff_pass.rst``, ``r10_setup_margin.rst``,
-``r11_closure_signoff.rst``. ``signoff.csv`` holds the figures that the
+``r11_closure_signoff.rst``, ``release_1.0.rst`` (r12). ``signoff.csv`` holds the figures that the
 sign-off command recorded from r11.
