@@ -312,10 +312,11 @@ Byte    Content
 3       signature 0x4E
 ======  ===========================================================
 
-An MPDU delimiter has EOF 0. An EOF padding delimiter has EOF 1 and L 0. The
-CRC8 has the polynomial x^8 + x^2 + x + 1 and initial value 0xFF, takes the 16
-bits in order of transmission (byte 0 bit 0 first), and is sent as the
-ones' complement of the remainder, its highest-order bit in byte 2 bit 0.
+An MPDU delimiter has EOF 0, except in an S-MPDU (below). An EOF padding
+delimiter has EOF 1 and L 0. The CRC8 has the polynomial x^8 + x^2 + x + 1
+and initial value 0xFF, takes the 16 bits in order of transmission (byte 0
+bit 0 first), and is sent as the ones' complement of the remainder, its
+highest-order bit in byte 2 bit 0.
 
 The FCS is the IEEE 802.3 CRC32 of the MPDU (payload with the sequence number
 written), sent least significant byte first.
@@ -333,6 +334,35 @@ When the subframes end on a 16-byte boundary, no EOF padding follows. In a
 header with an MPDU count of zero, the station and TID fields carry no
 meaning. The MPDUs not sent stay
 unacknowledged and are retransmitted by a later PPDU.
+
+S-MPDU
+~~~~~~
+
+A PPDU is sent as an S-MPDU when its header announces exactly one MPDU (MPDU
+count 1) and the value of CONTROL.SMPDU sampled for it (below) is 1. The
+delimiter of its MPDU then has EOF 1. That delimiter carries L as any MPDU
+delimiter does, and its CRC8 is computed over bytes 0 and 1 with the EOF bit
+set. The rest of the PPDU is the same as with the bit at 0, including the
+payload, the sequence number, the FCS (inverted after a payload error), the
+pad bytes and the EOF padding up to the next 16-byte boundary. A PPDU with
+any other MPDU count is not affected.
+
+Each radio's stream samples CONTROL.SMPDU once for each PPDU, when it takes
+the PPDU's header word. This happens after the PPDU's TXOP start is accepted
+and before the PPDU's first beat is valid at its PHY port, and the sampled
+value holds for the whole PPDU. A CONTROL write that completes before
+``txop_valid`` is first raised for the TXOP start therefore applies to the
+PPDU, and a write that completes after the PPDU's first beat is valid at its
+port applies only to later PPDUs. A write that completes between the two may apply
+either way.
+
+When the re-read of the MPDU's descriptor returns an error, no MPDU is sent,
+so the PPDU carries only EOF padding delimiters after its header word and
+ends normally with DESC_ERROR, as any PPDU does after that error.
+
+The receiver answers an S-MPDU with an Ack instead of a BlockAck, and the
+receive MAC reports that Ack on the block-ack port (Block-ack results).
+Release 1.0 has no SMPDU bit and sends every MPDU delimiter with EOF 0.
 
 Block-ack results
 ~~~~~~~~~~~~~~~~~
@@ -381,6 +411,14 @@ writes one completion queue entry; a run that wraps from 4,095 to 0 is one
 entry. A result writes its failed run first, then its acknowledged runs in
 sequence-number order.
 
+The receive MAC reports the Ack to an S-MPDU as a block-ack result for the
+session with SSN equal to the MPDU's sequence number, bitmap length code 0 and
+only bit 0 of its bitmap beat set. When no Ack came, it reports a result
+without block-ack. The port and the rules above are those of release 1.0, so
+an Ack retires the MPDU as acknowledged in one completion queue entry of
+count 1, after any failed run before the SSN, and a missing Ack leaves the MPDU
+unacknowledged, to be sent again by a later PPDU.
+
 Registers
 ---------
 
@@ -396,7 +434,7 @@ access phase with no wait state.
 Offset   Name                 Access  Domain  Meaning
 =======  ===================  ======  ======  ====================================
 0x000    ID                   RO      apb     0x54584147
-0x004    CONTROL              RW      core    bit 0 ENABLE
+0x004    CONTROL              RW      core    bit 0 ENABLE, bit 1 SMPDU
 0x008    IRQ_STATUS           W1C     core    status bits, below
 0x00C    IRQ_ENABLE           RW      core    one enable for each status bit
 0x010    STREAM_WORDS         RO      core    words written to the PHY FIFOs
@@ -428,6 +466,11 @@ Every core register resets to 0 with the core, except IRQ_ENABLE bit 7, which
 resets to 1, and IRQ_STATUS bit 7 (CORE_RESET), which is set as the reset
 ends, so that the end of a core reset raises ``irq``. Software sets
 CONTROL.ENABLE after it has written the tables. The counters wrap modulo 2^32.
+
+CONTROL.SMPDU selects S-MPDU framing for PPDUs of one MPDU (S-MPDU, above).
+After a core reset it reads 0 until software sets it again, and PPDUs of one
+MPDU go out with EOF 0 in the meantime. In release 1.0 CONTROL bit 1 is
+reserved and reads 0.
 
 ERROR_INFO: bit 31 payload (1) or descriptor (0), bits 29:28 radio (3 for a
 walk), bits 20:12 TID, bits 11:0 sequence number.
@@ -522,7 +565,10 @@ core       Clears the scheduler's summary and exclusions, every session and
            Each PHY port, whose own domain keeps running, drops the words
            left in its FIFO and ends a PPDU in progress with one more beat
            that has ``PFX_last`` and ``PFX_abort`` high (and waits for
-           ``PFX_ready`` as usual).
+           ``PFX_ready`` as usual). The beat already on the port completes
+           first, and the rest of its word is dropped, also when the reset
+           ends before that beat is accepted (in release 1.0 the PPDU was
+           then left without its last beat).
            Tables in SRAM keep their contents; software rewrites TID_STATE
            entries and STATION entries and reopens sessions after
            CORE_RESET. A block-ack result cut by the reset is lost; the

@@ -5,11 +5,12 @@ The testbench ``txagg_tb`` surrounds ``txagg`` with models of its neighbours
 and checks what the block does at its ports against ``interface.rst`` alone.
 Every byte that leaves a PHY port is compared with the reference model
 ``model/txagg_ref_pkg.sv``, which computes from the queues, descriptors,
-payload, rates, windows and block-ack results what the block must send: the
-scheduler's choice, the admission walk, the PPDU header word, the delimiters
-with their CRC8, the sequence numbers written into the MAC headers, the FCS,
-the pads and the EOF padding. The same model predicts the completion queue,
-the counters, ERROR_INFO, UNFIT_TID and the status bits.
+payload, rates, windows, block-ack results and CONTROL.SMPDU what the block
+must send: the scheduler's choice, the admission walk, the PPDU header word,
+the delimiters with their EOF bit and CRC8, the sequence numbers written into
+the MAC headers, the FCS, the pads and the EOF padding. The same model
+predicts the completion queue, the counters, ERROR_INFO, UNFIT_TID and the
+status bits.
 
 Structure
 ---------
@@ -71,8 +72,17 @@ follow these rules:
 Radios never share a TID, so TXOPs of different radios may be in flight
 together. The receive MAC reports a PPDU's MPDUs that arrived with a good FCS,
 and also the MPDUs that were acknowledged before, with the window start as
-SSN and the session's window size as bitmap length. A run may drop a share of
-MPDUs at random, or name one to drop.
+SSN and the session's window size as bitmap length. A PPDU of one MPDU sent
+with EOF 1 (an S-MPDU) is answered with an Ack, which the receive MAC reports
+as a block-ack with the MPDU's sequence number as SSN, code 0 and bit 0 alone,
+or with a result without block-ack when the MPDU was lost or its FCS was bad.
+A run may drop a share of MPDUs at random, or name one to drop.
+
+The model takes CONTROL.SMPDU as written once the APB write has completed. A
+PPDU of one MPDU whose TXOP start is issued while such a write is in flight,
+or that has not shown its first beat when the write starts, may be sent with
+either value, so its delimiter is accepted with either EOF bit, provided that
+the CRC8 matches the bit sent.
 
 Checks in every run
 -------------------
@@ -275,6 +285,40 @@ Plusargs              What the run checks                           Findings
                       empty queue, CQ_NOT_EMPTY, COUNTER_CLEAR,
                       ``irq`` from TXOP_DISCARD, and TXOP starts
                       held back while CONTROL.ENABLE is 0.
++test=smpdu           PPDUs of one MPDU on all three ports with     none
++seed=11              CONTROL.SMPDU clear and then set, between
+                      PPDUs of several MPDUs, whose lengths take
+                      every remainder modulo 16, so that every
+                      count of pad bytes and EOF padding meets
+                      both values of the bit. With the bit set, a
+                      payload error and a descriptor re-read error
+                      on an S-MPDU, an empty PPDU, and S-MPDUs
+                      back to back with PPDUs of several MPDUs and
+                      empty ones. On each port the bit is written
+                      once just before a TXOP start and once just
+                      after a PPDU's first beat, in both
+                      directions, and it is then toggled at random
+                      while all three ports stream. An Ack retires
+                      its S-MPDU with one acknowledged completion
+                      entry of count 1, and a result without
+                      block-ack retires nothing and the next PPDU
+                      sends the MPDU again. CONTROL reads 3 after
+                      a write of all ones.
++test=smpdu_reset     rst_core_n twice while PPDUs of one MPDU      none
++seed=12              with the bit set are on ports that take 10%
+                      of the beats, with a memory of 150 to 260 ns
+                      latency. A CONTROL write during the reset
+                      ends with PSLVERR, an access in the first
+                      clk_apb cycle after it ends with PSLVERR or
+                      reads 0, and CONTROL then reads 0. The next
+                      PPDUs of one MPDU go out with EOF 0, and
+                      with EOF 1 once software has set the bit
+                      again. An S-MPDU without an Ack is sent
+                      again. In the second reset the 6 GHz PPDU
+                      carries three MPDUs, and the 2.4 GHz port
+                      takes no beat from before the reset until
+                      100 ns after it, so that its aborted last
+                      beat must follow the reset.
 ====================  ============================================  ==========
 
 A run is repeated exactly from its ``+seed`` (1 when none is given); the
