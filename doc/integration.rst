@@ -174,6 +174,23 @@ PHY without gaps when every burst returns its data within 40 clk_noc cycles
 in it, and so does a PPDU with more than four MPDUs whose payload returns an
 error (``interface.rst``).
 
+S-MPDUs
+-------
+
+Release 1.1 adds CONTROL bit 1, SMPDU. With it set, a PPDU that carries one
+MPDU is sent as an S-MPDU, whose delimiter has EOF 1, and the receiver answers
+it with an Ack instead of a BlockAck. Software should set the bit only when
+the receive MAC handles those Acks as ``interface.rst`` describes. The receive
+MAC must report an Ack on the block-ack port as a block-ack result for the
+session, with SSN equal to the MPDU's sequence number, bitmap length code 0
+and only bitmap bit 0 set, and a missing Ack as a result without block-ack.
+The block's ports, the block-ack port among them, do not change.
+
+The bit clears with a core reset, so software sets it again after
+CORE_RESET, together with CONTROL.ENABLE. Until then every MPDU delimiter
+goes out with EOF 0, as in release 1.0, which has no such bit (CONTROL bit 1
+reads 0).
+
 Receive DMA pass-through
 ------------------------
 

@@ -262,6 +262,7 @@ table_rdata_pack    128
 table_ack_window    1      from the window manager, one cycle
 table_rdata_window  128
 control_enable      1      CONTROL.ENABLE, to the scheduler
+control_smpdu       1      CONTROL.SMPDU, to the stream (release 1.1)
 station_write       1      a STATION entry was written (ends unfittable flags)
 station_index       6
 ==================  =====  ==============================================================

@@ -64,8 +64,18 @@ position, and so are the comparisons of the readable count, so the grant
 starts from flip-flops.
 
 The stream has the ports of the plan, except that it counts readable words
-from ``written`` instead of the fetcher's ``staged``, and ``release[r]`` is
-named ``release_words`` because ``release`` is a keyword.
+from ``written`` instead of the fetcher's ``staged``, ``release[r]`` is named
+``release_words`` because ``release`` is a keyword, and it takes
+``control_smpdu`` (CONTROL.SMPDU) from the registers, an input that release
+1.0 does not have.
+
+Each context also holds an S-MPDU flag, ``single``. It is loaded in the cycle
+in which the round robin grants the context's header word, with 1 when
+``control_smpdu`` is 1 and the header's MPDU count (bits 39:32) is 1, and
+with 0 otherwise. It holds until the radio's next header word is granted, so
+a CONTROL write during a PPDU does not change that PPDU. Only the core reset
+clears the flag. A PHY or noc reset leaves it, because the next header word
+reloads it before any delimiter of its PPDU is planned.
 
 The contexts take their descriptors from ``info_data`` into a one-entry
 register. A descriptor is needed at most once in two output words, because a
@@ -101,7 +111,8 @@ The end word reads the MPDU's last staging word only when more than s payload
 bytes are left, since the residue holds s of them. With two reads in one cycle every output word is made in
 one cycle, so 52-byte MPDUs give 375 words for 100 subframes in 375 cycles.
 
-The delimiter's CRC8 is computed from its definition. The EOF padding
+The delimiter's CRC8 is computed from its definition, with the EOF bit of an
+MPDU delimiter taken from the radio's S-MPDU flag (Pipeline). The EOF padding
 delimiter is 01 00 79 4E (bytes 0 to 3), and a zero-length MPDU delimiter
 would be 00 00 14 4E.
 
@@ -145,12 +156,22 @@ A word granted in cycle t is read in cycle t + 1 and reaches ``fifo_write`` in
 cycle t + 6, five cycles after its read. High bytes held in the residue leave
 with the radio's next word.
 
+The S-MPDU flag leaves its context as ``plan_eof`` and is taken with the
+grant, like the rest of the plan, into ``s0_eof``. It moves with the word
+through ``s1_eof`` and ``s2_eof`` to ``s3_eof``, which drives the EOF input of
+``txagg_frame_crc8`` in stage 3. That module places the bit in byte 0 bit 0
+of the MPDU delimiter and computes the CRC8 over bytes 0 and 1 with it, so the
+CRC8 sent always covers the EOF sent. The EOF padding delimiters do not use
+the bit. In release 1.0 the EOF bit of an MPDU delimiter is a constant 0.
+
 Errors and resets
 -----------------
 
 A descriptor with ``desc_error`` ends the MPDUs of the PPDU. The words left up
 to the announced PSDU length are filled with EOF padding delimiters, from the
 lane where the failed subframe would have begun, and the PPDU ends normally.
+When the failed descriptor is the only one of an S-MPDU, no MPDU delimiter is
+made, so the flag has no effect on that PPDU.
 
 A PHY reset flushes the radio's context, and a noc reset flushes every
 radio's staging state, because the fetcher returns its pointers to the region

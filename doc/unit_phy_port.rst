@@ -107,6 +107,12 @@ word is dropped, and if the PPDU has not ended, one beat with ``phy_last`` and
 ``phy_abort`` high and zero data follows and waits for ``phy_ready`` as usual.
 No further word is taken until the core reset has ended in phy_clk.
 
+The cut is held in ``cut_q`` until the beat on the port has been accepted, so
+it also holds when the core reset ends first, as it does when the PHY keeps
+``phy_ready`` low for longer than the reset. Release 1.0 has no such flop. Its
+port then sent the rest of the held word after the reset and never ended the
+PPDU.
+
 =========  ==========================================================================
 Reset      Effect on the port
 =========  ==========================================================================

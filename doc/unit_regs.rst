@@ -34,6 +34,7 @@ table_rdata_pack     128    in
 table_ack_window     1      in   acknowledge for select 3
 table_rdata_window   128    in
 control_enable       1      out  CONTROL.ENABLE
+control_smpdu        1      out  CONTROL.SMPDU, to the framing stream
 station_write        1      out  a STATION write completed
 station_index        6      out  its station, table index bits 6:1
 event_word           1      in   stream, counted in STREAM_WORDS
@@ -112,6 +113,11 @@ ERROR_INFO takes ``error_info`` with either fetcher event, and otherwise
 ``pack_error_info`` with ``pack_desc_error``, so the fetcher's error wins when
 both come in one cycle. UNFIT_TID takes ``unfit_tid`` and its valid bit with
 ``event_unfit``.
+
+CONTROL holds ENABLE in bit 0 and SMPDU in bit 1. A write loads both bits, a
+read returns both, and each bit drives its output (``control_enable``,
+``control_smpdu``) straight from its flop. Release 1.0 has no SMPDU flop, and
+its CONTROL bit 1 reads 0.
 
 ``irq`` is registered on clk_core as ``(IRQ_STATUS & IRQ_ENABLE) != 0`` and
 passes two flops into clk_apb, which are held low while either the APB or the
