@@ -30,7 +30,7 @@ views_inputs = $(BUILD)/final/txagg.def $(BUILD)/place/scan_chains.txt constrain
   flow/settings.tcl flow/clock_trace.tcl flow/views.tcl tools/tools.mk
 picture_inputs = $(BUILD)/final/txagg.def flow/settings.tcl flow/picture.tcl
 
-.PHONY: all synth floorplan place cts route eco finish gds views picture check-floorplan equiv xcheck ci ci-function ci-layout signoff bump-sources model sim \
+.PHONY: all synth floorplan place cts route eco finish gds views picture check-floorplan equiv xcheck ci ci-function ci-layout ci-smpdu-function signoff bump-sources model sim \
   clean FORCE
 
 all: place
@@ -43,7 +43,7 @@ route: $(BUILD)/route/txagg.odb
 eco: $(BUILD)/eco/txagg.odb
 finish: $(BUILD)/final/txagg.def
 gds: $(BUILD)/final/txagg.gds
-views: $(BUILD)/views/txagg.lef
+views: $(BUILD)/views/txagg.lef smpdu-views
 picture: doc/layout.png
 
 # content hashes
@@ -157,6 +157,11 @@ ci:
 
 ci-function:
 	$(call ci_step,function,$(ci_function))
+	$(call ci_step,smpdu-function,$(MAKE) --no-print-directory ci-smpdu-function)
+
+# release 1.1: the patched RTL and bench of the ECO
+ci-smpdu-function: smpdu-src
+	signoff run signoff/txagg_smpdu.toml --only lock,design,bench -j 2 --out $(BUILD)/signoff/ci-smpdu
 
 ci-layout:
 	$(call ci_step,xcheck,$(MAKE) --no-print-directory xcheck)
@@ -178,7 +183,7 @@ sim:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final \
-	  $(BUILD)/views $(BUILD)/hash $(BUILD)/sim
+	  $(BUILD)/views $(BUILD)/hash $(BUILD)/sim $(BUILD)/smpdu
 
 FORCE:
 
@@ -189,7 +194,9 @@ DEF ?= $(BUILD)/place/txagg.def
 NETLIST ?= $(BUILD)/place/txagg.v
 SPEF ?=
 SCAN_ORDER ?= $(BUILD)/scan/chain_order.txt
-own_check = LAYOUT=$(DEF) ORDER=$(SCAN_ORDER) SPEF=$(SPEF) BUILD_DIR=$(BUILD) $(OPENROAD) -exit scripts/$(1).tcl > $(BUILD)/own-checks/$(1).log 2>&1; \
+CHAIN_SPREAD ?= 1
+own_check = LAYOUT=$(DEF) ORDER=$(SCAN_ORDER) SPEF=$(SPEF) CHAIN_SPREAD=$(CHAIN_SPREAD) BUILD_DIR=$(BUILD) $(OPENROAD) -exit \
+  scripts/$(1).tcl > $(BUILD)/own-checks/$(1).log 2>&1; \
   status=$$?; grep -E "^(MISS|chain |scan:|cells:|standard|delay|hold|slvt|utilization|slow|fast|clocks:|$(1):)" \
   $(BUILD)/own-checks/$(1).log | head -60; exit $$status
 
@@ -209,14 +216,82 @@ scan-sim:
 	$(SCAN_SIM) > $(BUILD)/scan/scan_sim.log 2>&1; status=$$?; grep -iE "^SCAN|error" $(BUILD)/scan/scan_sim.log | head -20; \
 	  grep -q "SCAN PASS" $(BUILD)/scan/scan_sim.log && exit $$status; exit 1
 
-# the whole sign-off of the final layout, then the project's own checks of it; every step runs, and any failure
-# fails the target. SIGNOFF_ARGS=--record writes the run's main figures to runs/signoff.csv.
+# the whole sign-off of both releases, each followed by the project's own checks of its layout: release 1.0 on
+# signoff/txagg.toml, release 1.1 (the ECO) on signoff/txagg_smpdu.toml. Every step runs, one sign-off at a time,
+# and any failure fails the target. SIGNOFF_ARGS=--record writes the main figures to runs/signoff.csv;
+# SMPDU_SIGNOFF_ARGS gives the ECO's run other arguments, and SIGNOFF_RELEASES picks the releases.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_ARGS ?=
+SMPDU_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+SIGNOFF_RELEASES ?= 1.0 1.1
+# The ECO adds one flop to each PHY domain, which only chain 0 holds, so that chain ends three flops longer than
+# the shortest; that costs two more shift cycles than release 1.0.
+SMPDU_CHAIN_SPREAD ?= 3
 signoff: $(BUILD)/final/txagg.gds views
 	@status=0; \
-	signoff run signoff/txagg.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks DEF=$(BUILD)/final/txagg.def SPEF=$(BUILD)/final/txagg.spef || status=1; \
-	$(MAKE) --no-print-directory scan-sim NETLIST=$(BUILD)/final/txagg.v SCAN_ORDER=$(BUILD)/scan/chain_order.txt || status=1; \
-	$(MAKE) --no-print-directory xcheck || status=1; \
+	if echo "$(SIGNOFF_RELEASES)" | grep -qw "1.0"; then \
+	  signoff run signoff/txagg.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) --no-print-directory own-checks DEF=$(BUILD)/final/txagg.def SPEF=$(BUILD)/final/txagg.spef || status=1; \
+	  $(MAKE) --no-print-directory scan-sim NETLIST=$(BUILD)/final/txagg.v SCAN_ORDER=$(BUILD)/scan/chain_order.txt || status=1; \
+	  $(MAKE) --no-print-directory xcheck || status=1; \
+	fi; \
+	if echo "$(SIGNOFF_RELEASES)" | grep -qw "1.1"; then \
+	  signoff run signoff/txagg_smpdu.toml -j $(SIGNOFF_THREADS) $(SMPDU_SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) --no-print-directory BUILD=$(ECO) own-checks DEF=$(ECO)/final/txagg.def SPEF=$(ECO)/final/txagg.spef \
+	    CHAIN_SPREAD=$(SMPDU_CHAIN_SPREAD) || status=1; \
+	  $(MAKE) --no-print-directory BUILD=$(ECO) scan-sim NETLIST=$(ECO)/final/txagg.v SCAN_ORDER=$(ECO)/scan/chain_order.txt \
+	    || status=1; \
+	  $(MAKE) --no-print-directory BUILD=$(ECO) xcheck RTL_FILES="$(ECO_RTL_FILES)" || status=1; \
+	fi; \
 	exit $$status
+
+# release 1.1: the S-MPDU change as an ECO on the routed database of release 1.0
+# The patched RTL and bench live in ECO/src, a copy of the sources with eco/*.patch applied, and ECO/design.json
+# names them from the project's root. The ECO stage starts from the released database, and the last stages, the
+# GDS and the views are those of release 1.0, run on the ECO's folder.
+ECO := $(BUILD)/smpdu
+ECO_PATCHES := eco/smpdu_rtl.patch eco/smpdu_tests.patch
+ECO_RTL_FILES = $(addprefix $(ECO)/src/,$(RTL_FILES))
+include tools/eco.mk
+
+smpdu_src_inputs = $(ECO_PATCHES) design.json $(RTL_FILES) $(BENCH_FILES) $(wildcard tb/*.sv) $(wildcard model/*.sv)
+smpdu_synth_inputs = $(ECO_RTL_FILES) constraints/func.sdc tools/synth.tcl tools/eco.mk
+smpdu_patch_inputs = $(BUILD)/final/txagg.v $(ECO)/synth/txagg.v eco/cone_patch.py
+smpdu_eco_inputs = $(ECO)/patch/patch.tcl $(BUILD)/final/txagg.odb $(BUILD)/place/scan_chains.txt constraints/func.sdc \
+  constraints/shift.sdc flow/settings.tcl eco/smpdu.tcl tools/eco.mk
+$(BUILD)/hash/smpdu_synth.sha256: $(ECO)/design.json
+$(BUILD)/hash/smpdu_patch.sha256: $(BUILD)/final/txagg.v $(ECO)/synth/txagg.v
+$(BUILD)/hash/smpdu_eco.sha256: $(ECO)/patch/patch.tcl $(BUILD)/final/txagg.odb
+
+.PHONY: smpdu smpdu-src smpdu-views
+smpdu: $(ECO)/final/txagg.gds
+smpdu-src: $(ECO)/design.json
+
+$(ECO)/design.json: $(BUILD)/hash/smpdu_src.sha256
+	@rm -rf $(ECO)/src && mkdir -p $(ECO)/src
+	@cp -r rtl tb model design.json $(ECO)/src
+	@for patch in $(ECO_PATCHES); do patch -s -t -p1 -d $(ECO)/src < $$patch || exit 1; done
+	@python3 -c 'import json, sys; src = sys.argv[1]; d = json.load(open(src + "/design.json")); \
+	  d["files"] = [src + "/" + f for f in d["files"]]; d["bench"]["files"] = [src + "/" + f for f in d["bench"]["files"]]; \
+	  d["model"] = src + "/" + d["model"]; json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO)/src $@
+	@echo "smpdu: sources patched in $(ECO)/src"
+
+$(ECO)/synth/txagg.v: $(BUILD)/hash/smpdu_synth.sha256
+	@mkdir -p $(@D)
+	$(SYNTHESIZE_ECO) > $(ECO)/synth/synth.log 2>&1 || (tail -20 $(ECO)/synth/synth.log; exit 1)
+
+$(ECO)/patch/patch.tcl: $(BUILD)/hash/smpdu_patch.sha256
+	python3 eco/cone_patch.py $(BUILD)/final/txagg.v $(ECO)/synth/txagg.v $(FLOW_HOME)/platforms/asap7/lib/NLDM $(ECO)/patch
+
+$(ECO)/eco/txagg.odb: $(BUILD)/hash/smpdu_eco.sha256
+	@mkdir -p $(@D)
+	START=$(BUILD)/final/txagg.odb START_CHAINS=$(BUILD)/place/scan_chains.txt $(LAYOUT_ECO) eco/smpdu.tcl \
+	  > $(ECO)/eco/eco.log 2>&1 || (tail -20 $(ECO)/eco/eco.log; exit 1)
+	@cat $(ECO)/eco/figures.txt
+
+# the stages after the ECO are release 1.0's, on the ECO's folder
+$(ECO)/final/txagg.gds: $(ECO)/eco/txagg.odb FORCE
+	@$(MAKE) --no-print-directory BUILD=$(ECO) -o $(ECO)/eco/txagg.odb $(ECO)/final/txagg.gds
+smpdu-views: $(ECO)/final/txagg.gds
+	@$(MAKE) --no-print-directory BUILD=$(ECO) -o $(ECO)/eco/txagg.odb $(ECO)/views/txagg.lef
+

@@ -191,7 +191,9 @@ proc main {} {
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest [tcl::mathfunc::max {*}$lengths]
   puts "scan: $flops scan flops, $latches lockup latches, $scan_chains chains of $shortest to $longest flops"
-  if {$longest - $shortest > 1} { miss "chain lengths run from $shortest to $longest flops" }
+  # CHAIN_SPREAD allows longer spreads, as after an ECO that can add flops of a domain to its own chains only
+  set spread [expr {[info exists env(CHAIN_SPREAD)] ? $env(CHAIN_SPREAD) : 1}]
+  if {$longest - $shortest > $spread} { miss "chain lengths run from $shortest to $longest flops" }
 
   # hand-off order
   file mkdir [file dirname $order_file]
