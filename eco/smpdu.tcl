@@ -485,6 +485,69 @@ puts [slack_line routed]
 
 write_db $build_dir/eco/routed.odb
 
+# slew and setup of the new logic
+# Every cell of release 1.0, and every net that reaches no new cell, is marked dont_touch, so that repair can only
+# size the new cells and buffer the nets on them; the cells that it adds are then placed with all others locked,
+# as the patch's cells were, and their nets routed.
+set setup_margin 50
+set new_nets {}
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} { dict set new_nets [$iterm getNet] 1 }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $new_insts $inst] < 0} { $inst setDoNotTouch 1 }
+}
+foreach net [$block getNets] {
+  if {![dict exists $new_nets $net] && ![$net isSpecial]} { $net setDoNotTouch 1 }
+}
+remove_fillers
+global_route -start_incremental
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin -hold_margin -1 -skip_pin_swap -skip_last_gasp
+set repaired {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend repaired $inst
+    lappend added_cells $inst
+  } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend repaired $inst
+  }
+}
+puts "eco: repair added or resized [llength $repaired] cells"
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $repaired $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+foreach net [$block getNets] { $net setDoNotTouch 0 }
+foreach inst $repaired {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+  }
+}
+global_route -end_incremental
+if {[llength $repaired]} { route_changes }
+filler_placement $fill_cells
+global_connect
+extract
+puts $report [slack_line repaired]
+puts [slack_line repaired]
+
 # hold and setup of the new paths, repaired on the extracted layout
 set hold_eco_margin 8.0
 proc hold_misses {} {
