@@ -131,6 +131,13 @@ proc move_loads {from to} {
   dict set touched [$to getName] 1
 }
 
+# places of the released cells, fillers aside, which the stage checks again at its end
+set start_places {}
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} continue
+  lappend start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
 remove_fillers
 global_route -start_incremental
 source $patch
@@ -235,15 +242,24 @@ for {set pass 0} {$pass < 20 && [llength $waiting]} {incr pass} {
 }
 if {[llength $waiting]} { error "eco: [llength $waiting] new cells have no placed neighbour" }
 
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# legalization of the given cells alone, every other placed cell locked and given back its status after
+proc legalize {movable} {
+  global block
+  set free {}
+  foreach inst $movable { dict set free $inst 1 }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $free $inst]} continue
+    set status [$inst getPlacementStatus]
+    if {$status eq "PLACED" || $status eq "FIRM"} {
+      $inst setPlacementStatus LOCKED
+      lappend held [list $inst $status]
+    }
   }
+  detailed_placement
+  foreach item $held { [lindex $item 0] setPlacementStatus [lindex $item 1] }
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+legalize $new_insts
 foreach inst $new_insts {
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
@@ -506,9 +522,20 @@ remove_fillers
 global_route -start_incremental
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+# the released cells are also locked through the repair, whose own legalizing would move them
+set held {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $new_insts $inst] >= 0} continue
+  set status [$inst getPlacementStatus]
+  if {$status eq "PLACED" || $status eq "FIRM"} {
+    $inst setPlacementStatus LOCKED
+    lappend held [list $inst $status]
+  }
+}
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin $setup_margin -hold_margin -1 -skip_pin_swap -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -hold_margin -1 -skip_pin_swap -skip_last_gasp -skip_cell_moves \
+  -skip_placing_again
 set repaired {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -520,15 +547,18 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: repair added or resized [llength $repaired] cells"
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $repaired $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+set started {}
+foreach {name place} $start_places { dict set started $name 1 }
+set movable {}
+foreach inst $repaired {
+  if {[dict exists $started [$inst getName]]} {
+    puts "eco: repair changed [$inst getName] of release 1.0"
+  } else {
+    lappend movable $inst
   }
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+legalize $movable
+foreach item $held { [lindex $item 0] setPlacementStatus [lindex $item 1] }
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 foreach inst $repaired {
@@ -579,15 +609,7 @@ for {set round 1} {$round <= 3} {incr round} {
       lappend added_cells $inst
     }
   }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $buffers $inst] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
+  legalize $buffers
   foreach inst $buffers {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -604,6 +626,15 @@ for {set round 1} {$round <= 3} {incr round} {
   extract
   puts [slack_line "hold round $round"]
 }
+
+# no cell of release 1.0 may have moved or changed
+set moved {}
+foreach {name place} $start_places {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  if {[list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]] ne $place} { lappend moved $name }
+}
+if {[llength $moved]} { error "eco: [llength $moved] cells of release 1.0 moved or changed: [lrange $moved 0 9]" }
 
 detailed_route -check_only -output_drc $build_dir/eco/drc.rpt
 set violations [marker_count $build_dir/eco/drc.rpt]
