@@ -271,3 +271,15 @@ runs named below are described in ``testbench.rst``, and the layout runs in
        It finds no counterexample against the RTL (``unit_window.rst``).
      - ``make model``; a model without the hold is caught, and case M12 of
        ``tests/cases/murphi_cases.rst`` comes from it
+   * - F4
+     - A core reset that ends while a PHY port still holds a beat that the
+       PHY has not taken is forgotten: the port sends the rest of the word
+       after the reset and never ends the PPDU, although the interface
+       gives it an aborted last beat. Release 1.0 has this fault.
+     - serious
+     - In release 1.1 each port keeps the cut in a flop until the beat on
+       the port is accepted, drops the rest of the word and then sends the
+       aborted last beat (``unit_phy_port.rst``). It is part of the ECO of
+       1.1, and release 1.0 stays as released.
+     - smpdu_reset run, which holds the port not ready across a core reset
+       and fails on the 1.0 RTL and on the S-MPDU change alone

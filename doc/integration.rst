@@ -12,6 +12,26 @@ row names another run. The build of release 1.0 (r12) gave the same layout,
 byte for byte, and the same figures. Figures that rest on the SRAM macros'
 typical-only views or on their stated power are estimates.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's layout with an ECO: 218 cells added and 114
+removed, no other cell moved, and the nets on the changed pins routed again
+(``runs/r13_smpdu_eco.rst``). It adds CONTROL.SMPDU (S-MPDUs, below) and the
+fix F4 of ``design_review.rst``. The outline, the pins and their order, the
+supply straps and the LEF do not change, so a top built around release 1.0
+takes release 1.1 without a change of floorplan. The netlist, timing models,
+parasitics, constraints and scan order do change and must be taken again.
+``make views`` writes the views of release 1.1 into ``build/smpdu/views``,
+with the same files as those of release 1.0 below. Scan chain 0 holds 2,174
+flops in release 1.1 and the others 2,171 to 2,173, so a scan load takes two
+shift cycles more than in release 1.0.
+
+Release 1.0 has the fault F4: a core reset that ends while a PHY holds
+``PFX_ready`` low on a beat leaves that PPDU without its last beat. With
+release 1.0 a PHY must take beats while ``rst_core_n`` is low, so that the
+held beat is accepted before the reset ends.
+
 Pins
 ----
 

@@ -405,4 +405,18 @@ F2      Arrays that the fetcher reads by AXI ID have a fourth,          equiv, r
 
 The outline and the die area do not change with these fixes.
 
+Release 1.1 leaves ``rtl/`` as released and carries its RTL change in
+``eco/smpdu_rtl.patch``, made on the routed database of release 1.0 as an ECO
+(``runs/r13_smpdu_eco.rst``):
+
+======  ==============================================================  ===========================
+Row     Change                                                          Bench run
+======  ==============================================================  ===========================
+S1      CONTROL bit 1 (SMPDU) sends a PPDU that announces one MPDU as   smpdu, smpdu_reset
+        an S-MPDU, whose delimiter has EOF 1.
+F4      Each PHY port keeps a core reset's cut until the beat on the    smpdu_reset
+        port is accepted, so a PPDU still ends with its aborted last
+        beat when the reset ends first.
+======  ==============================================================  ===========================
+
 .. include:: physical.rst

@@ -13,3 +13,17 @@ txagg,setup_slack_ns,0.087916
 txagg,synth_cells,101904
 txagg,timed_endpoints,145258
 txagg,wire_length_um,986006
+txagg_smpdu,bench_stream_bytes_per_cycle,16
+txagg_smpdu,cell_area_um2,21412.3
+txagg_smpdu,core_area_um2,65531.5
+txagg_smpdu,die_area_um2,66664.9
+txagg_smpdu,excepted_endpoints,1328
+txagg_smpdu,exceptions,33
+txagg_smpdu,hold_slack_ns,0.00661
+txagg_smpdu,max_delays_ns,0.6
+txagg_smpdu,period_ns,0.941176
+txagg_smpdu,power_mw,197.476
+txagg_smpdu,setup_slack_ns,0.087916
+txagg_smpdu,synth_cells,102841
+txagg_smpdu,timed_endpoints,145302
+txagg_smpdu,wire_length_um,988773
