@@ -304,21 +304,28 @@ Plusargs              What the run checks                           Findings
                       block-ack retires nothing and the next PPDU
                       sends the MPDU again. CONTROL reads 3 after
                       a write of all ones.
-+test=smpdu_reset     rst_core_n twice while PPDUs of one MPDU      none
-+seed=12              with the bit set are on ports that take 10%
-                      of the beats, with a memory of 150 to 260 ns
-                      latency. A CONTROL write during the reset
-                      ends with PSLVERR, an access in the first
-                      clk_apb cycle after it ends with PSLVERR or
-                      reads 0, and CONTROL then reads 0. The next
-                      PPDUs of one MPDU go out with EOF 0, and
-                      with EOF 1 once software has set the bit
-                      again. An S-MPDU without an Ack is sent
-                      again. In the second reset the 6 GHz PPDU
-                      carries three MPDUs, and the 2.4 GHz port
-                      takes no beat from before the reset until
-                      100 ns after it, so that its aborted last
-                      beat must follow the reset.
++test=smpdu_reset     rst_core_n three times while PPDUs of one     none
++seed=12              MPDU with the bit set are on ports that take
+                      10% of the beats, with a memory of 150 to
+                      260 ns latency. A CONTROL write during the
+                      reset ends with PSLVERR, an access in the
+                      first clk_apb cycle after it ends with
+                      PSLVERR or reads 0, and CONTROL then reads
+                      0. The next PPDUs of one MPDU go out with
+                      EOF 0, and with EOF 1 once software has set
+                      the bit again. An S-MPDU without an Ack is
+                      sent again. In the second reset the 6 GHz
+                      PPDU carries three MPDUs, and the 2.4 GHz
+                      port takes no beat from before the reset
+                      until 100 ns after it, so that its aborted
+                      last beat must follow the reset. The third
+                      reset comes while one port holds back the
+                      last beat of a word that does not end its
+                      PPDU, and the port keeps that beat back
+                      until 5 us after software has started again
+                      and issued the next TXOP. The held beat, one
+                      aborted last beat of data 0 and then the
+                      whole next PPDU must follow.
 ====================  ============================================  ==========
 
 A run is repeated exactly from its ``+seed`` (1 when none is given); the
@@ -335,7 +342,8 @@ Where the interface leaves room, the bench takes these readings:
 * A result wholly behind the window clears the pending flag, as Murphi case
   M2 does.
 * A PPDU aborted by a reset matches the expected bytes up to its abort beat,
-  whose data is not compared. PPDU_ABORT is checked after rst_noc_n only.
+  whose data is not compared unless the beat before it was held back through
+  rst_core_n, in which case it must be 0. PPDU_ABORT is checked after rst_noc_n only.
 * A PPDU whose payload was all fetched before rst_noc_n may end aborted or
   normally, since the interface aborts only the PPDUs that wait for AXI data.
 * A walk cut by rst_noc_n is predicted as a walk of a queue that ends at the
