@@ -54,18 +54,22 @@ carries the same values. The sign-off equivalence checks prove the result.
 
 Three trials on a copy decided the stage:
 
-=====  ================================================  ==========  ==========  ==========================
-Trial  Change                                            Cells       Setup (ps)  Cause of the figure
-                                                         added       SS, flow
-=====  ================================================  ==========  ==========  ==========================
-a      S-MPDU only, cones only                           190         +65.5       new load on a far register
-                                                                                 output (184 ps clock to QN)
-b      as a, new loads on the nearest buffered copy      190         +82.8       released worst path
-c      with F4, cones only                               643         -88.6       384 new enable muxes on
-                                                                                 unbuffered new nets
-d      with F4, rectification gates and cones            217         +28.9       CRC8 full adders of the cone
-e      as d, repair of the new logic                     218         +82.8       released worst path
-=====  ================================================  ==========  ==========  ==========================
+=====  ========================================  =====  =======  =======  ==========  ============================
+Trial  Change                                    Cells  Cells    Nets     Setup (ps)  Cause of the figure
+                                                 added  removed  touched  SS, flow
+=====  ========================================  =====  =======  =======  ==========  ============================
+a      S-MPDU only, cones only                   190    70       464      +65.5       new load on a far register
+                                                                                      output (184 ps clock to QN)
+b      as a, new loads on the nearest buffered   190    70       472      +82.8       released worst path
+       copy
+c      with F4, cones only                       643    560      1,815    -88.6       384 new enable muxes on
+                                                                                      unbuffered new nets
+d      with F4, rectification gates and cones    217    114      596      +28.9       CRC8 full adders of the cone
+e      as d, repair of the new logic             218    114      597      +82.8       released worst path
+=====  ========================================  =====  =======  =======  ==========  ============================
+
+No trial resized a released cell. Hold stayed at +8.0 ps (FF, shift) in every
+trial, and the router left no marker in any.
 
 In trial a, a new gate took its input straight from
 ``u_frame.u_align.aligned[80]``, an SDFHx1 whose only load had been a

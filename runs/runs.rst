@@ -26,6 +26,7 @@ r12  56a0c02, release          route, release   +87.9           0           +6.7
 r13  ECO trials on r12         ECO, flow        -88.6 to +82.8  see record  +8.0 (FF)      n/a       0    see      see
                                                                                                           record   record
 r14  26456f5, ECO              ECO, sign-off    +87.9           0           +6.6 (FF)      n/a       0    119,564  21,412
+r15  e4290bd, release 1.1      ECO, release     +87.9           0           +6.6 (FF)      n/a       0    119,564  21,412
 ===  ========================  ===============  ==============  ==========  =============  ========  ===  =======  ========
 
 Records: ``r01_sched_candidates.rst``, ``r02_reset_bypass.rst``,
@@ -34,7 +35,7 @@ Records: ``r01_sched_candidates.rst``, ``r02_reset_bypass.rst``,
 ``r07_power_grid.rst``, ``r08_grid_signoff.rst``,
 ``r09_signoff_pass.rst``, ``r10_setup_margin.rst``,
 ``r11_closure_signoff.rst``, ``release_1.0.rst`` (r12), ``r13_smpdu_eco.rst``
-(r13 and r14, release 1.1's ECO). ``signoff.csv``
+(r13 and r14, release 1.1's ECO), ``release_1.1.rst`` (r15). ``signoff.csv``
 holds the figures that the sign-off command recorded, from r11 for ``txagg``
 and from r14 for ``txagg_smpdu``. From r13 on, rows of release 1.1 give the
 ECO layout's figures; its cells and area count every standard cell of the
