@@ -28,9 +28,6 @@ set balance_step 20
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
   BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_max_skew 60
-set hold_margin 10
-# setup repair aims past zero, since sign-off lands within a few ps of the routed estimate (runs/r10)
-set setup_margin 50
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

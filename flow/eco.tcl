@@ -53,10 +53,8 @@ proc extract {} {
 
 # data pins of registers and macros within the hold margin in any scene
 # Sign-off's own extraction read one SRAM data pin 3.8 ps worse than this one (run r08: +3.0 ps here, -0.8 ps
-# there), so the ECO buffers every pin under 8 ps. A pin whose setup slack could not take a buffer is named
-# and left, and the stage then fails on it.
-set hold_eco_margin 8.0
-set hold_setup_floor 60.0
+# there), so the ECO buffers every pin under hold_eco_margin. A pin whose setup slack could not take a buffer is
+# named and left, and the stage then fails on it.
 proc hold_misses {} {
   global hold_eco_margin hold_setup_floor
   set misses {}

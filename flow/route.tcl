@@ -23,9 +23,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layers {M6 M5}
 file mkdir $build_dir/route
 
-set hold_margin 10
-# setup repair aims past zero, since sign-off lands within a few ps of the routed estimate (runs/r10)
-set setup_margin 50
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # global route

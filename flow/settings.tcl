@@ -3,6 +3,12 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
+# speed grade
+# SPEED_GRADE (clk_core in MHz) picks the clock in constraints/func.sdc and the repair margins below; every other
+# setting is shared by the grades.
+set speed_grade 1062.5
+if {[info exists ::env(SPEED_GRADE)] && $::env(SPEED_GRADE) ne ""} { set speed_grade $::env(SPEED_GRADE) }
+
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64}
@@ -77,3 +83,11 @@ set max_utilization 0.72
 set scan_chains 16
 set scan_domain_order {clk_phy2 clk_phy5 clk_phy6 clk_apb clk_noc clk_core}
 set lockup_cell DLLx1_ASAP7_75t_L
+
+# repair margins in ps
+# Setup repair aims past zero, since sign-off lands within a few ps of the routed estimate (runs/r10). The ECO
+# stage buffers every hold pin under its margin, unless that pin's setup slack lies under the floor.
+set hold_margin 10
+set setup_margin [dict get {1062.5 50 1250 50} $speed_grade]
+set hold_eco_margin 8.0
+set hold_setup_floor [dict get {1062.5 60.0 1250 60.0} $speed_grade]
