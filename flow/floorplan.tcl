@@ -200,27 +200,76 @@ source flow/pdn.tcl
 # pins
 set die_x1 [expr {$x1 + $core_margin}]
 set die_y1 [expr {$y1 + $core_margin}]
-proc ports {patterns} {
-  set found {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} { lappend found [$bterm getName]; break }
+
+# A grade that replaces a released layout takes its signal pins from that layout's floorplan (PIN_SOURCE, a DEF),
+# shape for shape, so that the SoC top sees no change. The supply pins come from the grid above.
+proc copy_pins {def_file} {
+  set block [ord::get_db_block]
+  set handle [open $def_file]
+  set text ""
+  set inside 0
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units] && $units != [$block getDbUnitsPerMicron]} {
+      error "pins: $def_file has $units units a micron, the block [$block getDbUnitsPerMicron]"
     }
+    if {!$inside} {
+      set inside [regexp {^PINS \d+ ;} $line]
+      continue
+    }
+    if {[string match "END PINS*" $line]} break
+    append text $line " "
   }
-  return $found
+  close $handle
+
+  set copied 0
+  foreach entry [split $text ";"] {
+    if {![regexp {^\s*- (\S+) \+ NET} $entry -> name] || [string match "*+ SPECIAL*" $entry]} continue
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "pins: $name of $def_file is no port of the block" }
+    if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (\d+) (\d+) \) N\s*$} \
+      $entry -> layer_name x_low y_low x_high y_high x y]} {
+      error "pins: $name of $def_file is not one placed shape: $entry"
+    }
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer [expr {$x + $x_low}] [expr {$y + $y_low}] [expr {$x + $x_high}] [expr {$y + $y_high}]
+    $bpin setPlacementStatus PLACED
+    incr copied
+  }
+  set signal_ports 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} { incr signal_ports }
+  }
+  if {$copied != $signal_ports} { error "pins: $copied pins copied from $def_file for $signal_ports signal ports" }
+  puts "pins: $copied pins copied from $def_file"
 }
-set fabric_y0 [expr {$y1 - 2 * $fabric_height - $macro_halo}]
-set_io_pin_constraint -region left:0-[format %.2f $fabric_y0] -pin_names [ports {axi_* clk_noc rst_noc_n}]
-set north_middle [expr {($north_x1 + $corridor_x0) / 2}]
-set_io_pin_constraint -region top:[format %.2f $north_x1]-[format %.2f $north_middle] -pin_names [ports {apb_* irq clk_apb rst_apb_n}]
-set_io_pin_constraint -region top:[format %.2f $north_middle]-[format %.2f $corridor_x0] -pin_names [ports {txop_* clk_core rst_core_n}]
-set_io_pin_constraint -region top:[format %.2f $corridor_x0]-[format %.2f $corridor_x1] -pin_names [ports {rxdma_in_*}]
-set_io_pin_constraint -region top:[format %.2f $corridor_x1]-[format %.2f $west_column] -pin_names [ports {ba_*}]
-set_io_pin_constraint -region bottom:[format %.2f $corridor_x0]-[format %.2f $corridor_x1] -pin_names [ports {rxdma_out_*}]
-set_io_pin_constraint -region bottom:[format %.2f $corridor_x1]-[format %.2f $phy_x0] -pin_names [ports {scan_* test_mode}]
-set_io_pin_constraint -region right:[format %.2f [expr {$y0 + $phy_height + $macro_halo}]]-[format %.2f [expr {$bitmaps_y0 - $macro_halo}]] \
-  -pin_names [ports {phy* clk_phy* rst_phy*}]
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+
+if {[info exists ::env(PIN_SOURCE)] && $::env(PIN_SOURCE) ne ""} {
+  copy_pins $::env(PIN_SOURCE)
+} else {
+  proc ports {patterns} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      foreach pattern $patterns {
+        if {[string match $pattern [$bterm getName]]} { lappend found [$bterm getName]; break }
+      }
+    }
+    return $found
+  }
+  set fabric_y0 [expr {$y1 - 2 * $fabric_height - $macro_halo}]
+  set_io_pin_constraint -region left:0-[format %.2f $fabric_y0] -pin_names [ports {axi_* clk_noc rst_noc_n}]
+  set north_middle [expr {($north_x1 + $corridor_x0) / 2}]
+  set_io_pin_constraint -region top:[format %.2f $north_x1]-[format %.2f $north_middle] -pin_names [ports {apb_* irq clk_apb rst_apb_n}]
+  set_io_pin_constraint -region top:[format %.2f $north_middle]-[format %.2f $corridor_x0] -pin_names [ports {txop_* clk_core rst_core_n}]
+  set_io_pin_constraint -region top:[format %.2f $corridor_x0]-[format %.2f $corridor_x1] -pin_names [ports {rxdma_in_*}]
+  set_io_pin_constraint -region top:[format %.2f $corridor_x1]-[format %.2f $west_column] -pin_names [ports {ba_*}]
+  set_io_pin_constraint -region bottom:[format %.2f $corridor_x0]-[format %.2f $corridor_x1] -pin_names [ports {rxdma_out_*}]
+  set_io_pin_constraint -region bottom:[format %.2f $corridor_x1]-[format %.2f $phy_x0] -pin_names [ports {scan_* test_mode}]
+  set_io_pin_constraint -region right:[format %.2f [expr {$y0 + $phy_height + $macro_halo}]]-[format %.2f [expr {$bitmaps_y0 - $macro_halo}]] \
+    -pin_names [ports {phy* clk_phy* rst_phy*}]
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+}
 
 write_db $build_dir/floorplan/txagg.odb
 write_def $build_dir/floorplan/txagg.def
