@@ -17,7 +17,7 @@ KLAYOUT ?= klayout
 
 synth_inputs = $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
 floorplan_inputs = $(BUILD)/synth/txagg.v constraints/func.sdc flow/settings.tcl flow/clock_trace.tcl \
-  flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl tools/tools.mk
+  flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl tools/tools.mk $(PIN_SOURCE)
 place_inputs = $(BUILD)/floorplan/txagg.odb constraints/func.sdc flow/settings.tcl flow/clock_trace.tcl \
   flow/place.tcl flow/scan_stitch.tcl tools/tools.mk
 cts_inputs = $(BUILD)/place/txagg.odb constraints/func.sdc flow/settings.tcl flow/cts.tcl tools/tools.mk
@@ -216,18 +216,20 @@ scan-sim:
 	$(SCAN_SIM) > $(BUILD)/scan/scan_sim.log 2>&1; status=$$?; grep -iE "^SCAN|error" $(BUILD)/scan/scan_sim.log | head -20; \
 	  grep -q "SCAN PASS" $(BUILD)/scan/scan_sim.log && exit $$status; exit 1
 
-# the whole sign-off of both releases, each followed by the project's own checks of its layout: release 1.0 on
-# signoff/txagg.toml, release 1.1 (the ECO) on signoff/txagg_smpdu.toml. Every step runs, one sign-off at a time,
-# and any failure fails the target. SIGNOFF_ARGS=--record writes the main figures to runs/signoff.csv;
-# SMPDU_SIGNOFF_ARGS gives the ECO's run other arguments, and SIGNOFF_RELEASES picks the releases.
+# the whole sign-off of every release, each followed by the project's own checks of its layout: release 1.0 on
+# signoff/txagg.toml, release 1.1 (the ECO) on signoff/txagg_smpdu.toml and release 1.2 (the 1.25 GHz grade) on
+# signoff/txagg_1250.toml. Every step runs, one sign-off at a time, and any failure fails the target.
+# SIGNOFF_ARGS=--record writes the main figures to runs/signoff.csv; SMPDU_SIGNOFF_ARGS and GRADE_SIGNOFF_ARGS
+# give the later releases other arguments, and SIGNOFF_RELEASES picks the releases.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_ARGS ?=
 SMPDU_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
-SIGNOFF_RELEASES ?= 1.0 1.1
+SIGNOFF_RELEASES ?= 1.0 1.1 1.2
+GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 # The ECO adds one flop to each PHY domain, which only chain 0 holds, so that chain ends three flops longer than
 # the shortest; that costs two more shift cycles than release 1.0.
 SMPDU_CHAIN_SPREAD ?= 3
-signoff: $(BUILD)/final/txagg.gds views
+signoff: $(BUILD)/final/txagg.gds views grade-views
 	@status=0; \
 	if echo "$(SIGNOFF_RELEASES)" | grep -qw "1.0"; then \
 	  signoff run signoff/txagg.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
@@ -242,6 +244,14 @@ signoff: $(BUILD)/final/txagg.gds views
 	  $(MAKE) --no-print-directory BUILD=$(ECO) scan-sim NETLIST=$(ECO)/final/txagg.v SCAN_ORDER=$(ECO)/scan/chain_order.txt \
 	    || status=1; \
 	  $(MAKE) --no-print-directory BUILD=$(ECO) xcheck RTL_FILES="$(ECO_RTL_FILES)" || status=1; \
+	fi; \
+	if echo "$(SIGNOFF_RELEASES)" | grep -qw "1.2"; then \
+	  signoff run signoff/txagg_1250.toml -j $(SIGNOFF_THREADS) $(GRADE_SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) --no-print-directory BUILD=$(GRADE) own-checks DEF=$(GRADE)/final/txagg.def SPEF=$(GRADE)/final/txagg.spef \
+	    || status=1; \
+	  $(MAKE) --no-print-directory BUILD=$(GRADE) scan-sim NETLIST=$(GRADE)/final/txagg.v SCAN_ORDER=$(GRADE)/scan/chain_order.txt \
+	    || status=1; \
+	  $(MAKE) --no-print-directory BUILD=$(GRADE) xcheck RTL_FILES="$(ECO_RTL_FILES)" || status=1; \
 	fi; \
 	exit $$status
 
@@ -295,3 +305,30 @@ $(ECO)/final/txagg.gds: $(ECO)/eco/txagg.odb FORCE
 smpdu-views: $(ECO)/final/txagg.gds
 	@$(MAKE) --no-print-directory BUILD=$(ECO) -o $(ECO)/eco/txagg.odb $(ECO)/views/txagg.lef
 
+
+# release 1.2: the 1.25 GHz speed grade
+# The grade is release 1.1's function, the patched sources of smpdu-src, laid out anew in GRADE by the stages of
+# release 1.0. SPEED_GRADE=1250 sets clk_core in constraints/func.sdc and the repair margins in flow/settings.tcl,
+# and PIN_SOURCE hands the floorplan release 1.0's pins. The outline, macros and supply grid follow from the same
+# settings, so the grade is a drop-in replacement.
+GRADE := $(BUILD)/g1250
+grade_make = $(MAKE) --no-print-directory BUILD=$(GRADE) SPEED_GRADE=1250 RTL_FILES="$(ECO_RTL_FILES)" \
+  PIN_SOURCE=$(BUILD)/floorplan/txagg.def
+
+.PHONY: grade grade-src grade-place grade-views
+grade: $(GRADE)/final/txagg.gds
+grade-src: $(GRADE)/design.json
+
+$(GRADE)/design.json: $(ECO)/design.json
+	@mkdir -p $(@D)
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  clock = [c for c in d["clocks"] if c["port"] == "clk_core"][0]; clock["period_ns"] = clock["target_ns"] = 0.8; \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $< $@
+	@echo "grade: $@ names the patched sources with clk_core at 0.8 ns"
+
+grade-place: $(GRADE)/design.json $(BUILD)/floorplan/txagg.odb
+	@$(grade_make) $(GRADE)/place/txagg.odb
+$(GRADE)/final/txagg.gds: $(GRADE)/design.json $(BUILD)/floorplan/txagg.odb FORCE
+	@$(grade_make) $@
+grade-views: $(GRADE)/final/txagg.gds
+	@$(grade_make) $(GRADE)/views/txagg.lef
