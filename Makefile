@@ -30,7 +30,7 @@ views_inputs = $(BUILD)/final/txagg.def $(BUILD)/place/scan_chains.txt constrain
   flow/settings.tcl flow/clock_trace.tcl flow/views.tcl tools/tools.mk
 picture_inputs = $(BUILD)/final/txagg.def flow/settings.tcl flow/picture.tcl
 
-.PHONY: all synth floorplan place cts route eco finish gds views picture check-floorplan equiv xcheck ci ci-function ci-layout ci-smpdu-function signoff bump-sources model sim \
+.PHONY: all synth floorplan place cts route eco finish gds views picture check-floorplan equiv xcheck ci ci-function ci-layout ci-smpdu-function ci-grade-function signoff bump-sources model sim \
   clean FORCE
 
 all: place
@@ -136,12 +136,15 @@ xcheck:
 # landing checks
 # Each step runs even when an earlier one failed, with its own log in BUILD/ci, and the last line counts the results.
 # The steps after placement take the placed database as it is, so that a failed placement is not run twice.
-# The checks of function run beside the layout steps, with their own share of the cores.
+# The checks of function run beside the layout steps, with their own share of the cores, and the steps of the
+# 1.25 GHz grade follow them. Release 1.0's floorplan is made first, since the grade takes its pins.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 FUNCTION_THREADS ?= 6
 ci_placed = -o $(BUILD)/place/txagg.odb
 ci_function = signoff run signoff/txagg.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_THREADS) --out $(BUILD)/signoff/ci-function
 ci_early = signoff run signoff/txagg.toml --early $(BUILD)/place/txagg.def -j $(THREADS) --out $(BUILD)/signoff/ci-early
+ci_grade_early = signoff run signoff/txagg_1250.toml --early $(GRADE)/place/txagg.def -j $(FUNCTION_THREADS) \
+  --out $(BUILD)/signoff/ci-grade-early
 define ci_step
 	@start=$$(date +%s); if $(2) > $(BUILD)/ci/$(1).log 2>&1; then result=passed; else result=failed; fi; \
 	  echo "$(1) $$result in $$(( $$(date +%s) - start )) s" >> $(BUILD)/ci/steps.txt; \
@@ -151,6 +154,7 @@ endef
 ci:
 	@mkdir -p $(BUILD)/ci
 	@rm -f $(BUILD)/ci/steps.txt
+	$(call ci_step,floorplan-base,$(MAKE) --no-print-directory floorplan)
 	@$(MAKE) --no-print-directory -j 2 ci-function ci-layout
 	@passed=$$(grep -c " passed in " $(BUILD)/ci/steps.txt); failed=$$(grep -c " failed in " $(BUILD)/ci/steps.txt); \
 	  echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci/summary.txt; [ $$failed -eq 0 ]
@@ -158,10 +162,19 @@ ci:
 ci-function:
 	$(call ci_step,function,$(ci_function))
 	$(call ci_step,smpdu-function,$(MAKE) --no-print-directory ci-smpdu-function)
+	$(call ci_step,grade-function,$(MAKE) --no-print-directory ci-grade-function)
+	$(call ci_step,grade-place,$(MAKE) --no-print-directory grade-place)
+	$(call ci_step,grade-equiv,$(grade_make) -o $(GRADE)/place/txagg.odb equiv)
+	$(call ci_step,grade-early,$(ci_grade_early))
+	$(call ci_step,grade-floorplan,$(grade_make) -o $(GRADE)/place/txagg.odb check-floorplan)
 
 # release 1.1: the patched RTL and bench of the ECO
 ci-smpdu-function: smpdu-src
 	signoff run signoff/txagg_smpdu.toml --only lock,design,bench -j 2 --out $(BUILD)/signoff/ci-smpdu
+
+# release 1.2: the same sources and bench as 1.1, with the grade's design file and limits
+ci-grade-function: grade-src
+	signoff run signoff/txagg_1250.toml --only lock,design,bench -j 2 --out $(BUILD)/signoff/ci-grade
 
 ci-layout:
 	$(call ci_step,xcheck,$(MAKE) --no-print-directory xcheck)
