@@ -19,7 +19,7 @@ synth_inputs = $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
 floorplan_inputs = $(BUILD)/synth/txagg.v constraints/func.sdc flow/settings.tcl flow/clock_trace.tcl \
   flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl tools/tools.mk $(PIN_SOURCE)
 place_inputs = $(BUILD)/floorplan/txagg.odb constraints/func.sdc flow/settings.tcl flow/clock_trace.tcl \
-  flow/place.tcl flow/scan_stitch.tcl tools/tools.mk
+  flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl tools/tools.mk
 cts_inputs = $(BUILD)/place/txagg.odb constraints/func.sdc flow/settings.tcl flow/cts.tcl tools/tools.mk
 route_inputs = $(BUILD)/cts/txagg.odb constraints/func.sdc flow/settings.tcl flow/route.tcl tools/tools.mk
 eco_inputs = $(BUILD)/route/txagg.odb constraints/func.sdc flow/settings.tcl flow/eco.tcl tools/tools.mk
@@ -120,7 +120,7 @@ doc/layout.png: $(BUILD)/hash/picture.sha256
 
 check-floorplan: $(BUILD)/place/txagg.odb
 	LAYOUT=$(BUILD)/place/txagg.def BUILD_DIR=$(BUILD) $(OPENROAD) -exit scripts/check_floorplan.tcl > $(BUILD)/place/check_floorplan.log 2>&1; \
-	  status=$$?; grep -E "MISS|^outline|^scan|check_floorplan" $(BUILD)/place/check_floorplan.log; exit $$status
+	  status=$$?; grep -E "MISS|^outline|^scan|^spares|check_floorplan" $(BUILD)/place/check_floorplan.log; exit $$status
 
 # the scan-stitched netlist of placement against the RTL, in functional mode
 equiv: $(BUILD)/place/txagg.odb

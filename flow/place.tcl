@@ -67,6 +67,9 @@ stop_on_faults "illegal macros" $macro_faults
 # first global placement
 global_placement -timing_driven -density $place_density
 
+# spare sets, before stitching so that their flops join the chains
+if {$spare_sets > 0} { source flow/spares.tcl }
+
 # scan chains
 # The constraints are read again because their exceptions name the lockup latches that stitching adds, and this
 # last read must find every object that they name.
@@ -96,6 +99,9 @@ estimate_parasitics -placement
 repair_design -case_ports
 
 # legal placement
+if {$spare_sets > 0} {
+  foreach inst $spare_insts { $inst setPlacementStatus PLACED }
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -79,6 +79,15 @@ set clock_layers M4-M7
 set place_density 0.62
 set max_utilization 0.72
 
+# spare cells
+# The 1.25 GHz grade spreads 40 spare sets over the core, each within about 30 um of any cell; release 1.0 has
+# none. A set holds the gates below, a scan flop on clk_core and a tie cell.
+set spare_sets [dict get {1062.5 0 1250 40} $speed_grade]
+set spare_gate_cells {NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L INVx2_ASAP7_75t_L
+  INVx2_ASAP7_75t_L BUFx4_ASAP7_75t_L AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L}
+set spare_flop_cell SDFHx1_ASAP7_75t_L
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+
 # scan
 set scan_chains 16
 set scan_domain_order {clk_phy2 clk_phy5 clk_phy6 clk_apb clk_noc clk_core}
