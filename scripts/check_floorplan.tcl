@@ -202,6 +202,36 @@ proc main {} {
     if {!$top_straps} { fail "$supply has no M9 straps for the bumps" }
   }
 
+  # spare sets
+  # Each set has its flop and its tie cell; the distance from a cell to the nearest spare flop is reported.
+  set spare_flops {}
+  set spare_ties 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_[0-9]+_flop$} [$inst getName]]} { lappend spare_flops [$inst getLocation] }
+    if {[regexp {^spare_[0-9]+_tie$} [$inst getName]]} { incr spare_ties }
+  }
+  if {[llength $spare_flops] != $spare_sets || $spare_ties != $spare_sets} {
+    fail "[llength $spare_flops] spare flops and $spare_ties spare tie cells, planned $spare_sets sets"
+  }
+  if {[llength $spare_flops]} {
+    set distances {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match spare_* [$inst getName]]} continue
+      lassign [$inst getLocation] x y
+      set best Inf
+      foreach place $spare_flops {
+        lassign $place spare_x spare_y
+        set best [expr {min($best, hypot($x - $spare_x, $y - $spare_y))}]
+      }
+      lappend distances [expr {$best / $dbu}]
+    }
+    set distances [lsort -real $distances]
+    set count [llength $distances]
+    puts [format "spares: %d sets, distance to the nearest spare flop %.1f um for 99%% of %d cells, %.1f um at most" \
+      [llength $spare_flops] [lindex $distances [expr {int(0.99 * ($count - 1))}]] $count [lindex $distances end]]
+  }
+
   # scan chains
   check_chains $block
 }
