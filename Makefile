@@ -328,7 +328,7 @@ GRADE := $(BUILD)/g1250
 grade_make = $(MAKE) --no-print-directory BUILD=$(GRADE) SPEED_GRADE=1250 RTL_FILES="$(ECO_RTL_FILES)" \
   PIN_SOURCE=$(BUILD)/floorplan/txagg.def
 
-.PHONY: grade grade-src grade-place grade-views
+.PHONY: grade grade-src grade-place grade-views grade-picture
 grade: $(GRADE)/final/txagg.gds
 grade-src: $(GRADE)/design.json
 
@@ -345,3 +345,6 @@ $(GRADE)/final/txagg.gds: $(GRADE)/design.json $(BUILD)/floorplan/txagg.odb FORC
 	@$(grade_make) $@
 grade-views: $(GRADE)/final/txagg.gds
 	@$(grade_make) $(GRADE)/views/txagg.lef
+grade-picture: $(GRADE)/final/txagg.gds
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(GRADE) IMAGE=doc/layout_1250.png $(OPENROAD) -exit flow/picture.tcl \
+	  > $(GRADE)/final/picture.log 2>&1 || (tail -20 $(GRADE)/final/picture.log; exit 1)

@@ -93,6 +93,15 @@ stop_on_faults "unconstrained endpoints" $unconstrained
 
 # ports and electrical repair
 buffer_ports -inputs -outputs
+# In the 1.25 GHz grade each port net is held to its port buffer, because repair moved logic onto the nets of a
+# tight input (ba_data[3]) and of a reset port (runs/r17). Release 1.0 keeps its layout.
+if {$hold_port_nets} {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    if {[regexp {^BUF} [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} { $net setDoNotTouch 1 }
+  }
+}
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 # scan_en and test_mode are held by case analysis, and still need a tree to their thousands of loads

@@ -88,6 +88,9 @@ set spare_gate_cells {NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
 set spare_flop_cell SDFHx1_ASAP7_75t_L
 set spare_tie_cell TIELOx1_ASAP7_75t_L
 
+# port nets kept to their port buffers through repair
+set hold_port_nets [dict get {1062.5 0 1250 1} $speed_grade]
+
 # scan
 set scan_chains 16
 set scan_domain_order {clk_phy2 clk_phy5 clk_phy6 clk_apb clk_noc clk_core}
