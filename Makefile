@@ -260,11 +260,11 @@ signoff: $(BUILD)/final/txagg.gds views grade-views
 	fi; \
 	if echo "$(SIGNOFF_RELEASES)" | grep -qw "1.2"; then \
 	  signoff run signoff/txagg_1250.toml -j $(SIGNOFF_THREADS) $(GRADE_SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) --no-print-directory BUILD=$(GRADE) own-checks DEF=$(GRADE)/final/txagg.def SPEF=$(GRADE)/final/txagg.spef \
-	    || status=1; \
-	  $(MAKE) --no-print-directory BUILD=$(GRADE) scan-sim NETLIST=$(GRADE)/final/txagg.v SCAN_ORDER=$(GRADE)/scan/chain_order.txt \
-	    || status=1; \
-	  $(MAKE) --no-print-directory BUILD=$(GRADE) xcheck RTL_FILES="$(ECO_RTL_FILES)" || status=1; \
+	  $(MAKE) --no-print-directory BUILD=$(GRADE) SPEED_GRADE=1250 own-checks DEF=$(GRADE)/final/txagg.def \
+	    SPEF=$(GRADE)/final/txagg.spef || status=1; \
+	  $(MAKE) --no-print-directory BUILD=$(GRADE) SPEED_GRADE=1250 scan-sim NETLIST=$(GRADE)/final/txagg.v \
+	    SCAN_ORDER=$(GRADE)/scan/chain_order.txt || status=1; \
+	  $(MAKE) --no-print-directory BUILD=$(GRADE) SPEED_GRADE=1250 xcheck RTL_FILES="$(ECO_RTL_FILES)" || status=1; \
 	fi; \
 	exit $$status
 
