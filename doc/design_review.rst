@@ -7,7 +7,9 @@ the first reading, which worked through ordinary operation, limits, errors,
 mode changes and the budgets. Rows C1 to C6 come from a second reading of the
 plan. Rows F1 to F3 come after the RTL freeze: two defects of the frozen RTL,
 each fixed with the bench run that shows it, and a model that had fallen
-behind the RTL. Each fix is now part of the specification or the plan. The testbench
+behind the RTL. Rows G1 to G6 belong to release 1.2, the 1.25 GHz speed grade:
+G1 to G5 come from the reading of the grade's plan and limits before its first
+layout, and G6 from the frozen check of its first layout. Each fix is now part of the specification or the plan. The testbench
 runs named below are described in ``testbench.rst``, and the layout runs in
 ``runs/``. A check that does not exist yet is marked planned.
 
@@ -283,3 +285,62 @@ runs named below are described in ``testbench.rst``, and the layout runs in
        1.1, and release 1.0 stays as released.
      - smpdu_reset run, which holds the port not ready across a core reset
        and fails on the 1.0 RTL and on the S-MPDU change alone
+   * - G1
+     - Every stage read ``constraints/func.sdc`` and ``flow/settings.tcl``
+       by a fixed path, with clk_core at 941.176 ps. A grade in a folder of
+       its own would have been synthesized and repaired at 941 ps and timed
+       at 800 ps by sign-off.
+     - blocks the grade
+     - ``SPEED_GRADE`` picks clk_core's period and uncertainty in the SDC and
+       the repair margins in the settings, with release 1.0's values as the
+       default. Release 1.0 and the ECO of 1.1 were rebuilt with the new
+       scripts in an empty folder and gave the released DEFs byte for byte.
+     - the DEF hashes in ``runs/release_1.2.rst``
+   * - G2
+     - The repair margins were set for 941 ps (50 ps of setup at the clock
+       tree and routing, a 60 ps setup floor under the ECO's hold buffers).
+       With release 1.0's slack of +87.9 ps, 800 ps would start at about
+       -49 ps, and a setup-critical pin that also misses hold gets no buffer
+       from the ECO stage.
+     - costs a re-run
+     - The grade's netlist is synthesized at 800 ps, so it starts from its
+       own slack, not from release 1.0's. The margins stay at 50 and 60 ps
+       after the measured gap between the router's last timing and
+       sign-off (``physical.rst``, speed grade).
+     - runs r17 and r18
+   * - G3
+     - At 1.25 GHz the macros' clock power and the logic add about 20 mW, and
+       the static drop on VSS, 2.64% at 1.0625 GHz, comes to about 2.9 to
+       3.1%. The grid is built at the floorplan, and the LEF's supply pins
+       are the M9 straps, so a change above M7 breaks the drop-in.
+     - costs a re-run
+     - The drop is read on the grade's first routed layout before any grid
+       change, and a change, if one is needed, stays below M8.
+     - run r17, sign-off's ir
+   * - G4
+     - The chains are stitched right after the first global placement, so a
+       spare scan flop placed later would sit on no chain and fail the chain
+       check.
+     - costs a re-run
+     - The spare sets are made between the first global placement and the
+       stitching. Their flops are clk_core scan flops and join the chains.
+     - ``check_chains`` and the scan shift simulation of run r18
+   * - G5
+     - ``--release`` allows nothing open, so a target still missed after three
+       attempts would leave no way to record the release.
+     - minor
+     - The release run is made with ``--release`` in any case, and its
+       verdict and any pending rows go into the release record and the
+       README.
+     - ``runs/release_1.2.rst``
+   * - G6
+     - The first layout of the grade (run r16) placed its pins afresh for
+       its own netlist. The frozen check against release 1.0 found 1,005 pins
+       moved and 949 out of their order, so the SoC top would have to be
+       wired again.
+     - serious
+     - The grade's floorplan copies every signal pin of release 1.0's
+       floorplan, shape for shape (``PIN_SOURCE``), and stops on a pin that
+       is missing or turned (``tests/cases/pins_bad_source.py``).
+     - sign-off's frozen check (ports, pins, pin order, outline) in runs r17
+       and r18
