@@ -27,6 +27,26 @@ with the same files as those of release 1.0 below. Scan chain 0 holds 2,174
 flops in release 1.1 and the others 2,171 to 2,173, so a scan load takes two
 shift cycles more than in release 1.0.
 
+Release 1.2
+-----------
+
+Release 1.2 is the 1.25 GHz speed grade: clk_core runs at 1.25 GHz (800
+ps) and every other clock, port budget and mode stays as in release 1.0. Its
+function is release 1.1's, S-MPDUs and the fix F4 included. It is a new
+layout of the same sources, in release 1.0's outline, with release 1.0's pins
+copied shape for shape, the same macro places and the same supply straps, so
+it replaces release 1.0 or 1.1 in a top without a change of floorplan or
+wiring. Its LEF is that of release 1.0 (``runs/release_1.2.rst``). The
+netlist, timing models, parasitics, constraints and scan order are its own
+and must be taken again; ``make grade-views`` writes them into
+``build/g1250/views``, with the same files as below. The SoC must drive
+``clk_core`` at 1.25 GHz and still meet the 330 ps outside the block on the
+block-ack and TXOP ports, which is now 41% of the period.
+
+The grade carries 40 spare sets for later ECOs (``physical.rst``). Their
+flops are in the clk_core chains, which hold 2,174 or 2,175 flops each
+(2,171 to 2,174 in release 1.1).
+
 Release 1.0 has the fault F4: a core reset that ends while a PHY holds
 ``PFX_ready`` low on a beat leaves that PPDU without its last beat. With
 release 1.0 a PHY must take beats while ``rst_core_n`` is low, so that the

@@ -385,3 +385,70 @@ port in shift
 ==============================  =========  ===========  ============  ========  =========
 
 The PHY, scan and shift budgets are 50% of the period each way.
+
+Speed grade of 1.25 GHz
+-----------------------
+
+Release 1.2 runs clk_core at 1.25 GHz (800 ps, 24 ps of setup uncertainty)
+and keeps every other clock, mode, port budget and limit. Its function is
+that of release 1.1. It is laid out afresh from synthesis by the same stages,
+in ``build/g1250``, with ``SPEED_GRADE=1250``, which sets clk_core in
+``constraints/func.sdc`` and the grade's settings in ``flow/settings.tcl``.
+The grade replaces release 1.0 in the SoC without a change to the top: the
+outline, the macro places and the supply grid come from the same settings,
+and the floorplan copies every signal pin of release 1.0's floorplan, shape
+for shape. Sign-off's frozen check holds the grade's ports, pins, pin order
+and outline to those of release 1.0.
+
+==================================================================  ====
+Item                                                                ps
+==================================================================  ====
+period                                                              800
+setup uncertainty                                                   24
+OCV, 5% on data and on the clock paths that are not shared          ~38
+(estimate)
+clock to Q and setup of the flops (estimate)                        ~90
+local skew (estimate)                                               ~30
+left for logic and wire                                             ~620
+==================================================================  ====
+
+Synthesis at 800 ps leaves a netlist that meets the period on its own, so
+the grade starts from its own slack and not from release 1.0's +87.9 ps less
+the 141 ps of period. The SRAM outputs are still captured next to their
+macros: 240 ps of derated clock to Q leaves over 400 ps for the register's
+setup and the wire. The block-ack and TXOP ports keep 330 ps outside the
+block, which leaves 446 ps inside at 800 ps (583 ps at 941 ps), and the
+crossings keep their 0.6 ns bound: with 80 ps of skew on each side, Gray
+pointer bits arrive within 760 ps, 16 ps inside the period less its
+uncertainty.
+
+The repair margins are those of release 1.0: setup repair aims at 50 ps
+after the clock tree and on global routes, and the ECO stage buffers every
+hold pin under 8 ps whose setup slack is at least 60 ps. On the grade's
+layouts the router's last timing read 6 to 9 ps below sign-off's (+61.4
+against +70.1 ps in r17, +62.9 against +68.9 ps in r18), so these margins
+leave room.
+
+Repair on the grade's tighter ports moved logic onto the nets of two input
+ports in the first layout with copied pins (run r17), and the port check of
+sign-off failed. In the grade every port net is therefore held to its port
+buffer through all later repair. Release 1.0 does without, and its layout
+stays as released.
+
+The grade carries 40 spare sets for later metal and cell ECOs, each of two
+NAND2, two NOR2, two inverters, a buffer, an AOI22, an OAI22, an XOR2, a scan
+flop on clk_core and a tie cell that holds every input low. 40 sets give
+each about 1,640 um2 of the core, a reach of about 29 um. They are placed
+after the first global placement, at the centres of the 40 groups of cells
+that lie nearest to each, and are held there through the incremental
+placement and legalized with the rest. Their flops are stitched into the
+clk_core chains like any other flop, and repair leaves their gates alone. In
+run r18, 99% of the cells lie within 27.7 um of a spare flop, and the rest,
+port buffers and pass-through registers at the die edges and in the
+corridor, within 49.5 um.
+
+Static drop rises with the clock, and sign-off's power at TT with it, from
+197.4 to 218.6 mW. The first layout of the grade judged by sign-off (run r17)
+read 1.90% on VDD and 2.83% on VSS, and r18 1.84% and 2.83%, against 1.72%
+and 2.64% for release 1.0, so the grid of release 1.0 is kept (estimates,
+from the macros' stated power).

@@ -419,4 +419,8 @@ F4      Each PHY port keeps a core reset's cut until the beat on the    smpdu_re
         beat when the reset ends first.
 ======  ==============================================================  ===========================
 
+Release 1.2 is the 1.25 GHz speed grade. It changes no RTL: release 1.1's
+sources are synthesized and laid out again with clk_core at 800 ps, as the
+section on the speed grade below describes.
+
 .. include:: physical.rst

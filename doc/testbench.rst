@@ -361,7 +361,9 @@ Surviving mutants
 -----------------
 
 Two mutants of the sign-off's mutant check survive every run. They are
-numbered as the check draws them. Neither changes what the ports show under
+numbered as the check draws them, and the same two survive on the sources of
+release 1.1 (r14) and of the 1.25 GHz grade, which runs release 1.1's bench
+unchanged (r17, r18). Neither changes what the ports show under
 the rules of ``interface.rst``.
 
 * 12, ``rtl/txagg_fetch_noc.sv:84``, bit 0 of the last ID granted by the AXI
