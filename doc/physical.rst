@@ -412,9 +412,10 @@ local skew (estimate)                                               ~30
 left for logic and wire                                             ~620
 ==================================================================  ====
 
-Synthesis at 800 ps leaves a netlist that meets the period on its own, so
-the grade starts from its own slack and not from release 1.0's +87.9 ps less
-the 141 ps of period. The SRAM outputs are still captured next to their
+Synthesis at 800 ps gives a netlist within 18 ps of the period by its own
+estimate of the layout, and placement meets it (+22.8 ps with ideal clocks in
+run r16), so the grade starts from its own slack and not from release 1.0's
++87.9 ps less the 141 ps of period. The SRAM outputs are still captured next to their
 macros: 240 ps of derated clock to Q leaves over 400 ps for the register's
 setup and the wire. The block-ack and TXOP ports keep 330 ps outside the
 block, which leaves 446 ps inside at 800 ps (583 ps at 941 ps), and the
@@ -448,7 +449,7 @@ port buffers and pass-through registers at the die edges and in the
 corridor, within 49.5 um.
 
 Static drop rises with the clock, and sign-off's power at TT with it, from
-197.4 to 218.6 mW. The first layout of the grade judged by sign-off (run r17)
+197.4 mW (release 1.0, r11) to 218.8 mW (r18). The first layout of the grade judged by sign-off (run r17)
 read 1.90% on VDD and 2.83% on VSS, and r18 1.84% and 2.83%, against 1.72%
 and 2.64% for release 1.0, so the grid of release 1.0 is kept (estimates,
 from the macros' stated power).

@@ -30,6 +30,7 @@ r15  e4290bd, release 1.1      ECO, release     +87.9           0           +6.6
 r16  26eef1f, pins placed      route, frozen    +50.6 (router)  0           +8.1 (router)  0         0    n/a      n/a
 r17  26eef1f                   route, sign-off  +70.1           0           +6.2 (FF)      0         0    n/a      21,627
 r18  615ff50                   route, sign-off  +68.9           0           +6.7 (FF)      0         0    122,242  21,585
+r19  b69278f, release 1.2      route, release   +68.9           0           +6.7 (FF)      0         0    122,242  21,585
 ===  ========================  ===============  ==============  ==========  =============  ========  ===  =======  ========
 
 Records: ``r01_sched_candidates.rst``, ``r02_reset_bypass.rst``,
@@ -44,5 +45,6 @@ and from r14 for ``txagg_smpdu``. From r13 on, rows of release 1.1 give the
 ECO layout's figures; its cells and area count every standard cell of the
 layout, as for release 1.0. From r16 on, rows belong to release 1.2, the
 1.25 GHz grade, and are timed with clk_core at 800 ps; ``r16_grade_pins.rst``,
-``r17_grade_signoff.rst`` and ``r18_grade_spares.rst`` are their records,
-and ``signoff.csv`` holds r18's figures for ``txagg_1250``.
+``r17_grade_signoff.rst``, ``r18_grade_spares.rst`` and
+``release_1.2.rst`` (r19) are their records, and ``signoff.csv`` holds r18's
+figures for ``txagg_1250``.
