@@ -29,9 +29,10 @@ for macro in $macros; do
   macro_options+=(--lib "$lib_dir/$macro.lib")
 done
 
-# reference without the scan outputs, which the RTL ties low
-"${GATESYN:-gatesyn}" ref --top txagg "${macro_options[@]}" --remove-port scan_out --findings "$work/in/findings.txt" \
-  -o "$work/in/ref.v" "$@"
+# reference without the scan outputs, which the RTL ties low; the sequential library gives the clock gates that
+# the RTL instantiates
+"${GATESYN:-gatesyn}" ref --top txagg --lib "$lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib" "${macro_options[@]}" \
+  --remove-port scan_out --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@"
 
 # netlist copy with scan_out turned into a plain wire
 sed -e '/^    scan_out,$/d' -e 's/^ output \[15:0\] scan_out;$/ wire [15:0] scan_out;/' "$netlist" > "$work/in/txagg.v"
