@@ -9,6 +9,7 @@ dict for {corner libs} $corner_libs {
   foreach lib $libs { read_liberty $lib }
 }
 read_db $build_dir/place/txagg.odb
+source flow/clock_gates.tcl
 
 # scenes
 # The trees and setup repair follow the functional mode alone, and shift mode joins for hold repair. The scenes
@@ -43,11 +44,23 @@ foreach inst [$block getInsts] {
   foreach pin {clk wclk rclk} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    if {[net_clock_gate [$iterm getNet]] ne ""} continue
     lappend macro_clock_pins [list $iterm [[$iterm getNet] getName]]
     $iterm disconnect
   }
 }
 puts "cts: [llength $macro_clock_pins] macro clock pins taken off their clocks"
+
+# clock gates off their clocks
+# A gate takes the place of a leaf buffer, with its registers or macro pin as the leaf, so it is taken off its clock
+# while the trees are built and hung on the tree one level above the register leaves afterwards.
+set gate_clock_pins {}
+foreach gate [clock_gates] {
+  set iterm [$gate findITerm CLK]
+  lappend gate_clock_pins [list $iterm [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+puts "cts: [llength $gate_clock_pins] clock gates taken off their clocks"
 
 # clk_core root at the die centre
 set die [$block getDieArea]
@@ -139,6 +152,118 @@ foreach entry $macro_clock_pins {
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$buffer getName] under [[$driver getNet] getName]"
+}
+
+# clock gates onto the register tree
+# A gate takes the depth of a leaf buffer. Neighbouring gates share a buffer of the leaves' parent level, driven
+# from the nearest net one level higher, because a gate's clock pin loads its net like several leaf buffers and
+# hung directly on the parents' nets the gates slowed the trees that the tree builder had sized without them.
+proc nets_above {nets} {
+  set above {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set input [[$iterm getInst] findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} { dict set above [$input getNet] 1 }
+    }
+  }
+  return [dict keys $above]
+}
+
+set gates_per_buffer 6
+set gate_buffer_cell BUFx12f_ASAP7_75t_L
+set gate_buffer 0
+set gate_clocks {}
+set gate_taps {}
+foreach entry $gate_clock_pins {
+  dict lappend gate_clocks [lindex $entry 1] [lindex $entry 0]
+}
+dict for {clock pins} $gate_clocks {
+  set taps [nets_above [nets_above [dict get $leaves_of $clock]]]
+  if {![llength $taps]} { set taps [nets_above [dict get $leaves_of $clock]] }
+  dict set gate_taps $clock $taps
+  set groups [expr {([llength $pins] + $gates_per_buffer - 1) / $gates_per_buffer}]
+  foreach group [split_by_location $pins $groups $gates_per_buffer] {
+    set x 0.0
+    set y 0.0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x / [llength $group]}]
+      set y [expr {$y + $pin_y / [llength $group]}]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gate_buffer_cell] clkbuf_gates_$gate_buffer]
+    set net [odb::dbNet_create $block clknet_gates_$gate_buffer]
+    $net setSigType CLOCK
+    incr gate_buffer
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    set driver [nearest_driver $taps [$buffer findITerm A]]
+    if {$driver ne ""} {
+      [$buffer findITerm A] connect [$driver getNet]
+    } elseif {[llength $taps] == 1} {
+      [$buffer findITerm A] connect [lindex $taps 0]
+    } else {
+      error "cts: no tap of $clock for [$buffer getName]"
+    }
+    [$buffer findITerm Y] connect $net
+    foreach iterm $group {
+      $iterm connect $net
+      [[[$iterm getInst] findITerm GCLK] getNet] setSigType CLOCK
+    }
+  }
+}
+puts "cts: [llength $gate_clock_pins] clock gates on $gate_buffer buffers of the leaves' parent level"
+
+# gated branches balanced with the free ones
+# A buffer whose gated registers arrive later than the mean of the free registers of their clock by more than half
+# the delay of the level above takes its clock from the nearest net of that level instead.
+proc pin_arrival {iterm} {
+  get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+if {$gate_buffer} {
+  estimate_parasitics -placement
+  set gated {}
+  foreach entry $gate_clock_pins {
+    foreach sink [gate_sinks [[lindex $entry 0] getInst]] {
+      dict set gated [get_full_name [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]] 1
+    }
+  }
+  set raised 0
+  dict for {clock pins} $gate_clocks {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {![dict exists $gated [get_full_name $pin]]} { lappend arrivals [get_property $pin arrival_max_rise] }
+    }
+    set free_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set buffers {}
+    foreach iterm $pins { dict set buffers [[net_driver [$iterm getNet]] getInst] 1 }
+    foreach buffer [dict keys $buffers] {
+      set sinks {}
+      foreach gate_pin [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$gate_pin isOutputSignal]} continue
+        lappend sinks {*}[gate_sinks [$gate_pin getInst]]
+      }
+      set late [expr {[tcl::mathop::+ {*}[lmap sink $sinks { pin_arrival $sink }]] / [llength $sinks] - $free_mean}]
+      set tap [[$buffer findITerm A] getNet]
+      set tap_driver [net_driver $tap]
+      if {$tap_driver eq ""} continue
+      set driver [nearest_driver [nets_above [dict get $gate_taps $clock]] [$buffer findITerm A]]
+      if {$driver eq ""} continue
+      set step [expr {[pin_arrival $tap_driver] - [pin_arrival $driver]}]
+      if {$late <= $step / 2} continue
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect [$driver getNet]
+      incr raised
+    }
+  }
+  puts "cts: $raised of $gate_buffer gate buffers raised one level to meet the free registers"
 }
 detailed_placement
 global_connect
@@ -234,6 +359,13 @@ foreach scene {func_slow func_fast} {
 }
 
 # insertion and skew over register and macro clock pins, late arrivals at the slow corner
+set gated_macro_pins {}
+foreach entry $gate_clock_pins {
+  lassign $entry iterm clock
+  foreach sink [gate_sinks [$iterm getInst]] {
+    if {[[[$sink getInst] getMaster] isBlock]} { lappend gated_macro_pins [list $sink $clock] }
+  }
+}
 set insertion_limit 350
 set skew_limit 80
 set misses {}
@@ -243,7 +375,7 @@ foreach clock {clk_core clk_noc clk_phy6 clk_phy5 clk_phy2 clk_apb} {
   foreach pin [all_registers -clock $clock -clock_pins] {
     dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
   }
-  foreach entry $macro_clock_pins {
+  foreach entry [concat $macro_clock_pins $gated_macro_pins] {
     if {[lindex $entry 1] ne $clock} continue
     set name [[[lindex $entry 0] getInst] getName]/[[[lindex $entry 0] getMTerm] getName]
     dict set arrivals $name [get_property [get_pins $name] arrival_max_rise]
@@ -261,7 +393,7 @@ foreach clock {clk_core clk_noc clk_phy6 clk_phy5 clk_phy2 clk_apb} {
 }
 close $report
 set report [open $build_dir/cts/macro_clocks.txt w]
-foreach entry $macro_clock_pins {
+foreach entry [concat $macro_clock_pins $gated_macro_pins] {
   set pin [[[lindex $entry 0] getInst] getName]/[[[lindex $entry 0] getMTerm] getName]
   foreach scene {func_slow func_fast} {
     with_output_to_variable text { report_arrival -scene $scene -digits 1 [get_pins $pin] }
@@ -275,7 +407,8 @@ foreach scene $scenes {
 }
 
 if {[llength $misses]} {
-  error "cts: [join $misses {, }] over $skew_limit ps of skew, see $build_dir/cts/clocks.txt"
+  write_db $build_dir/cts/failed.odb
+  error "cts: [join $misses {, }] over $skew_limit ps of skew, see $build_dir/cts/clocks.txt and cts/failed.odb"
 }
 write_db $build_dir/cts/txagg.odb
 write_def $build_dir/cts/txagg.def

@@ -104,6 +104,8 @@ if {$hold_port_nets} {
   }
 }
 global_placement -incremental -timing_driven -density $place_density
+source flow/clock_gates.tcl
+place_clock_gates $build_dir/place/clock_gates.txt
 estimate_parasitics -placement
 # scan_en and test_mode are held by case analysis, and still need a tree to their thousands of loads
 repair_design -case_ports
