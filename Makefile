@@ -14,12 +14,13 @@ MODEL_FILES := $(foreach macro,$(shell $(call design,d["macros"])),tb/macros/$(m
 include tools/tools.mk
 
 # The functional SDC and the settings of the speed grade built: release 1.0's unless a grade names its own. Each
-# stage reads them from the environment and hashes the files that are chosen; a grade's settings file sources
-# flow/settings.tcl, so both are hashed.
+# stage reads them from the environment and hashes the files that are chosen. A grade's settings file sources
+# flow/settings.tcl, and FLOW_SETTINGS_BASE names any settings file between the two, so all of them are hashed.
 FUNC_SDC ?= constraints/func.sdc
 FLOW_SETTINGS ?= flow/settings.tcl
+FLOW_SETTINGS_BASE ?=
 export FUNC_SDC FLOW_SETTINGS
-settings_files = $(sort flow/settings.tcl $(FLOW_SETTINGS))
+settings_files = $(sort flow/settings.tcl $(FLOW_SETTINGS) $(FLOW_SETTINGS_BASE))
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
@@ -27,8 +28,8 @@ synth_inputs = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
 floorplan_inputs = $(BUILD)/synth/txagg.v $(FUNC_SDC) $(settings_files) flow/clock_trace.tcl \
   flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl tools/tools.mk $(PIN_SOURCE)
 place_inputs = $(BUILD)/floorplan/txagg.odb $(FUNC_SDC) $(settings_files) flow/clock_trace.tcl \
-  flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl tools/tools.mk
-cts_inputs = $(BUILD)/place/txagg.odb $(FUNC_SDC) $(settings_files) flow/cts.tcl tools/tools.mk
+  flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/clock_gates.tcl tools/tools.mk
+cts_inputs = $(BUILD)/place/txagg.odb $(FUNC_SDC) $(settings_files) flow/cts.tcl flow/clock_gates.tcl tools/tools.mk
 route_inputs = $(BUILD)/cts/txagg.odb $(FUNC_SDC) $(settings_files) flow/route.tcl tools/tools.mk
 eco_inputs = $(BUILD)/route/txagg.odb $(FUNC_SDC) $(settings_files) flow/eco.tcl tools/tools.mk
 finish_inputs = $(BUILD)/eco/txagg.odb $(FUNC_SDC) constraints/shift.sdc $(settings_files) flow/finish.tcl \
@@ -38,7 +39,7 @@ views_inputs = $(BUILD)/final/txagg.def $(BUILD)/place/scan_chains.txt $(FUNC_SD
   $(settings_files) flow/clock_trace.tcl flow/views.tcl tools/tools.mk
 picture_inputs = $(BUILD)/final/txagg.def $(settings_files) flow/picture.tcl
 
-.PHONY: all synth floorplan place cts route eco finish gds views picture check-floorplan equiv xcheck ci ci-function ci-layout ci-smpdu-function ci-grade-function signoff bump-sources model sim \
+.PHONY: all synth floorplan place cts route eco finish gds views picture check-floorplan equiv xcheck ci ci-function ci-layout ci-smpdu-function ci-grade-function ci-lp-function signoff bump-sources model sim \
   clean FORCE
 
 all: place
@@ -144,15 +145,16 @@ xcheck:
 # landing checks
 # Each step runs even when an earlier one failed, with its own log in BUILD/ci, and the last line counts the results.
 # The steps after placement take the placed database as it is, so that a failed placement is not run twice.
-# The checks of function run beside the layout steps, with their own share of the cores, and the steps of the
-# 1.25 GHz grade follow them. Release 1.0's floorplan is made first, since the grade takes its pins.
+# The checks of function run beside the layout steps, with their own share of the cores. Every configuration gets
+# lock, design and bench; the layout steps run for release 1.0, whose stages every release shares, and for release
+# 1.3, after the checks of function. Release 1.0's floorplan is made first, since the later layouts take its pins.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 FUNCTION_THREADS ?= 6
 ci_placed = -o $(BUILD)/place/txagg.odb
 ci_function = signoff run signoff/txagg.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_THREADS) --out $(BUILD)/signoff/ci-function
 ci_early = signoff run signoff/txagg.toml --early $(BUILD)/place/txagg.def -j $(THREADS) --out $(BUILD)/signoff/ci-early
-ci_grade_early = signoff run signoff/txagg_1250.toml --early $(GRADE)/place/txagg.def -j $(FUNCTION_THREADS) \
-  --out $(BUILD)/signoff/ci-grade-early
+ci_lp_early = signoff run signoff/txagg_lp.toml --early $(LP)/place/txagg.def -j $(FUNCTION_THREADS) \
+  --out $(BUILD)/signoff/ci-lp-early
 define ci_step
 	@start=$$(date +%s); if $(2) > $(BUILD)/ci/$(1).log 2>&1; then result=passed; else result=failed; fi; \
 	  echo "$(1) $$result in $$(( $$(date +%s) - start )) s" >> $(BUILD)/ci/steps.txt; \
@@ -171,10 +173,11 @@ ci-function:
 	$(call ci_step,function,$(ci_function))
 	$(call ci_step,smpdu-function,$(MAKE) --no-print-directory ci-smpdu-function)
 	$(call ci_step,grade-function,$(MAKE) --no-print-directory ci-grade-function)
-	$(call ci_step,grade-place,$(MAKE) --no-print-directory grade-place)
-	$(call ci_step,grade-equiv,$(grade_make) -o $(GRADE)/place/txagg.odb equiv)
-	$(call ci_step,grade-early,$(ci_grade_early))
-	$(call ci_step,grade-floorplan,$(grade_make) -o $(GRADE)/place/txagg.odb check-floorplan)
+	$(call ci_step,lp-function,$(MAKE) --no-print-directory ci-lp-function)
+	$(call ci_step,lp-place,$(MAKE) --no-print-directory lp-place)
+	$(call ci_step,lp-equiv,$(lp_make) -o $(LP)/place/txagg.odb equiv)
+	$(call ci_step,lp-early,$(ci_lp_early))
+	$(call ci_step,lp-floorplan,$(lp_make) -o $(LP)/place/txagg.odb check-floorplan)
 
 # release 1.1: the patched RTL and bench of the ECO
 ci-smpdu-function: smpdu-src
@@ -183,6 +186,10 @@ ci-smpdu-function: smpdu-src
 # release 1.2: the same sources and bench as 1.1, with the grade's design file and limits
 ci-grade-function: grade-src
 	signoff run signoff/txagg_1250.toml --only lock,design,bench -j 2 --out $(BUILD)/signoff/ci-grade
+
+# release 1.3: the gated sources with the locked bench
+ci-lp-function: lp-src
+	signoff run signoff/txagg_lp.toml --only lock,design,bench -j 2 --out $(BUILD)/signoff/ci-lp
 
 ci-layout:
 	$(call ci_step,xcheck,$(MAKE) --no-print-directory xcheck)
@@ -238,19 +245,21 @@ scan-sim:
 	  grep -q "SCAN PASS" $(BUILD)/scan/scan_sim.log && exit $$status; exit 1
 
 # the whole sign-off of every release, each followed by the project's own checks of its layout: release 1.0 on
-# signoff/txagg.toml, release 1.1 (the ECO) on signoff/txagg_smpdu.toml and release 1.2 (the 1.25 GHz grade) on
-# signoff/txagg_1250.toml. Every step runs, one sign-off at a time, and any failure fails the target.
-# SIGNOFF_ARGS=--record writes the main figures to runs/signoff.csv; SMPDU_SIGNOFF_ARGS and GRADE_SIGNOFF_ARGS
-# give the later releases other arguments, and SIGNOFF_RELEASES picks the releases.
+# signoff/txagg.toml, release 1.1 (the ECO) on signoff/txagg_smpdu.toml, release 1.2 (the 1.25 GHz grade) on
+# signoff/txagg_1250.toml and release 1.3 (the grade with clock gates) on signoff/txagg_lp.toml. Every step runs,
+# one sign-off at a time, and any failure fails the target. SIGNOFF_ARGS=--record writes the main figures to
+# runs/signoff.csv; SMPDU_SIGNOFF_ARGS, GRADE_SIGNOFF_ARGS and LP_SIGNOFF_ARGS give the later releases other
+# arguments, and SIGNOFF_RELEASES picks the releases.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_ARGS ?=
 SMPDU_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
-SIGNOFF_RELEASES ?= 1.0 1.1 1.2
+SIGNOFF_RELEASES ?= 1.0 1.1 1.2 1.3
 GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+LP_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 # The ECO adds one flop to each PHY domain, which only chain 0 holds, so that chain ends three flops longer than
 # the shortest; that costs two more shift cycles than release 1.0.
 SMPDU_CHAIN_SPREAD ?= 3
-signoff: $(BUILD)/final/txagg.gds views grade-views
+signoff: $(BUILD)/final/txagg.gds views grade-views lp-views
 	@status=0; \
 	if echo "$(SIGNOFF_RELEASES)" | grep -qw "1.0"; then \
 	  signoff run signoff/txagg.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
@@ -273,6 +282,14 @@ signoff: $(BUILD)/final/txagg.gds views grade-views
 	  $(MAKE) --no-print-directory BUILD=$(GRADE) $(GRADE_VARS) scan-sim NETLIST=$(GRADE)/final/txagg.v \
 	    SCAN_ORDER=$(GRADE)/scan/chain_order.txt || status=1; \
 	  $(MAKE) --no-print-directory BUILD=$(GRADE) $(GRADE_VARS) xcheck RTL_FILES="$(ECO_RTL_FILES)" || status=1; \
+	fi; \
+	if echo "$(SIGNOFF_RELEASES)" | grep -qw "1.3"; then \
+	  signoff run signoff/txagg_lp.toml -j $(SIGNOFF_THREADS) $(LP_SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) --no-print-directory BUILD=$(LP) $(LP_VARS) own-checks DEF=$(LP)/final/txagg.def \
+	    SPEF=$(LP)/final/txagg.spef || status=1; \
+	  $(MAKE) --no-print-directory BUILD=$(LP) $(LP_VARS) scan-sim NETLIST=$(LP)/final/txagg.v \
+	    SCAN_ORDER=$(LP)/scan/chain_order.txt || status=1; \
+	  $(MAKE) --no-print-directory lp-xcheck || status=1; \
 	fi; \
 	exit $$status
 
@@ -341,11 +358,9 @@ grade_make = $(MAKE) --no-print-directory BUILD=$(GRADE) $(GRADE_VARS) RTL_FILES
 grade: $(GRADE)/final/txagg.gds
 grade-src: $(GRADE)/design.json
 
-$(GRADE)/design.json: $(ECO)/design.json
+$(GRADE)/design.json: $(ECO)/design.json scripts/grade_design.py
 	@mkdir -p $(@D)
-	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
-	  clock = [c for c in d["clocks"] if c["port"] == "clk_core"][0]; clock["period_ns"] = clock["target_ns"] = 0.8; \
-	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $< $@
+	@python3 scripts/grade_design.py $< $@ --config flow/settings_1250.tcl --sdc constraints/func_1250.sdc
 	@echo "grade: $@ names the patched sources with clk_core at 0.8 ns"
 
 grade-place: $(GRADE)/design.json $(BUILD)/floorplan/txagg.odb
@@ -357,3 +372,61 @@ grade-views: $(GRADE)/final/txagg.gds
 grade-picture: $(GRADE)/final/txagg.gds
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(GRADE) IMAGE=doc/layout_1250.png $(OPENROAD) -exit flow/picture.tcl \
 	  > $(GRADE)/final/picture.log 2>&1 || (tail -20 $(GRADE)/final/picture.log; exit 1)
+
+
+# release 1.3: clock gating of the 1.25 GHz grade
+# The sources are release 1.1's patched copy with eco/lp_rtl.patch on top, in LP/src, and the layout is the
+# grade's, laid out anew in LP with the gates placed and hung on the trees by flow/clock_gates.tcl.
+LP := $(BUILD)/lp
+LP_PATCHES := $(ECO_PATCHES) eco/lp_rtl.patch
+LP_VARS = FUNC_SDC=constraints/func_1250.sdc FLOW_SETTINGS=flow/settings_lp.tcl FLOW_SETTINGS_BASE=flow/settings_1250.tcl
+lp_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LP)/design.json)
+lp_make = $(MAKE) --no-print-directory BUILD=$(LP) $(LP_VARS) RTL_FILES="$(lp_files)" \
+  PIN_SOURCE=$(BUILD)/floorplan/txagg.def
+
+lp_src_inputs = $(LP_PATCHES) design.json $(RTL_FILES) $(BENCH_FILES) $(wildcard tb/*.sv) $(wildcard model/*.sv) \
+  scripts/grade_design.py
+
+.PHONY: lp lp-src lp-place lp-views lp-picture lp-sim lp-xcheck
+lp: $(LP)/final/txagg.gds
+lp-src: $(LP)/design.json
+
+$(LP)/design.json: $(BUILD)/hash/lp_src.sha256
+	@rm -rf $(LP)/src && mkdir -p $(LP)/src
+	@cp -r rtl tb model design.json $(LP)/src
+	@for patch in $(LP_PATCHES); do patch -s -t -p1 -d $(LP)/src < $$patch || exit 1; done
+	@python3 scripts/grade_design.py $(LP)/src/design.json $@ --prefix $(LP)/src --add-file rtl/txagg_clock_gate.sv \
+	  --config flow/settings_lp.tcl --sdc constraints/func_1250.sdc
+	@python3 scripts/grade_design.py $(LP)/src/design.json $(LP)/design_1062.json --prefix $(LP)/src \
+	  --add-file rtl/txagg_clock_gate.sv --config flow/settings_lp.tcl --sdc constraints/func_1250.sdc --period 0.941176
+	@echo "lp: $@ names the gated sources in $(LP)/src with clk_core at 0.8 ns, design_1062.json at 0.941176 ns"
+
+lp-place: $(LP)/design.json $(BUILD)/floorplan/txagg.odb
+	@$(lp_make) $(LP)/place/txagg.odb
+$(LP)/final/txagg.gds: $(LP)/design.json $(BUILD)/floorplan/txagg.odb FORCE
+	@$(lp_make) $@
+lp-views: $(LP)/final/txagg.gds
+	@$(lp_make) $(LP)/views/txagg.lef
+lp-picture: $(LP)/final/txagg.gds
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(LP) IMAGE=doc/layout_lp.png $(OPENROAD) -exit flow/picture.tcl \
+	  > $(LP)/final/picture.log 2>&1 || (tail -20 $(LP)/final/picture.log; exit 1)
+
+# the gated sources in the simulator: LP_TEST and SEED pick the run, LP_PERIOD the clk_core period in ns
+LP_TEST ?= workload
+LP_PERIOD ?= 0.8
+$(LP)/cells/cells.v: scripts/cell_models.py scripts/scan_bench.py
+	python3 scripts/cell_models.py $@
+lp-sim: $(LP)/design.json $(LP)/cells/cells.v
+	@mkdir -p $(LP)/sim
+	cd $(LP)/sim && $(POPPY) sim --threads $(THREADS) --timescale 1ns/1ps --top $(BENCH_TOP) \
+	  $(addprefix $(CURDIR)/,$(lp_files) $(LP)/cells/cells.v $(MODEL_FILES)) \
+	  $(addprefix $(CURDIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(LP)/design.json)) \
+	  +test=$(LP_TEST) +seed=$(SEED) +period_ns=$(LP_PERIOD)
+
+# every control output known from reset on, on the gated sources and on release 1.3's final netlist
+lp-xcheck: $(LP)/design.json $(LP)/cells/cells.v
+	@$(MAKE) --no-print-directory BUILD=$(LP) xcheck RTL_FILES="$(lp_files) $(LP)/cells/cells.v"
+	@$(MAKE) --no-print-directory BUILD=$(LP)/netlist xcheck RTL_FILES="-nospecify $(LP)/cells/cells.v $(LP)/final/txagg.v"
+
+# lockstep runs of the gated sources beside release 1.1's
+include tests/shadow.mk
