@@ -1,9 +1,9 @@
-# LAYOUT=place/txagg.def [POWER_MW=218.8] openroad -exit scripts/early_drop.tcl
+# LAYOUT=place/txagg.def openroad -exit scripts/early_drop.tcl
 # An early estimate of static drop on each rail of a placed layout, before routing: the grid of the layout, fed
-# from bumps of 16 um every 50 um on each rail, as the supply plan has them, and the cells' power at TT from
-# wires estimated on placement, with the macros' stated power (3 mW for each single-port SRAM, 2 mW for each
-# register file). Prints the drop of each rail in percent of 0.7 V, and scaled to POWER_MW when that is given.
-# Exits 2 when it cannot run or reads no drop.
+# from bumps of 16 um every 50 um on each rail, as the supply plan has them, and the power at TT from wires
+# estimated on placement and the default activity of the inputs. Prints the drop of each rail in percent of
+# 0.7 V. The default activity knows nothing of clock gates and draws more than the workload, so the figure is an
+# upper bound. Exits 2 when it cannot run or reads no drop.
 set volts 0.7
 
 proc main {} {
@@ -30,7 +30,9 @@ proc main {} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
 
-  # the macros' stated power, and the cells' own at the default activity of the inputs
+  # the macros' stated power, set on each macro, and the cells' own at the default activity of the inputs
+  # Run r24 read the same drop with the macros set to twice their stated power, so the grid analysis appears to
+  # take the macros' Liberty power whatever is set here.
   set macro_mw 0.0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -38,7 +40,7 @@ proc main {} {
     set_pdnsim_inst_power -inst [$inst getName] -power [expr {$mw * 1e-3}]
     set macro_mw [expr {$macro_mw + $mw}]
   }
-  # the Liberty power of the cells, without the macros' rows, which the stated figures replace
+  # the Liberty power of the cells, without the macros' rows
   report_power -digits 6 > $build_dir/early_drop_power.txt
   set file [open $build_dir/early_drop_power.txt]
   set report [read $file]
@@ -52,13 +54,8 @@ proc main {} {
     }
   }
   if {$groups != 3 || $cell_mw <= 0} { error "report_power gave no power of the cells ($groups groups read)" }
-  # A drop on a resistive grid grows in proportion to its currents, so with POWER_MW the drop is also given
-  # scaled by POWER_MW over the power that the analysis drew, which keeps the spread of current as it is.
-  set total_mw [expr {$cell_mw + $macro_mw}]
-  set scale 1.0
-  if {[info exists env(POWER_MW)] && $env(POWER_MW) ne ""} { set scale [expr {$env(POWER_MW) / $total_mw}] }
-  puts [format "power: cells %.1f mW at TT, macros %.1f mW (stated), total %.1f mW; scale to POWER_MW %.3f" \
-    $cell_mw $macro_mw $total_mw $scale]
+  puts [format "power: cells %.1f mW at TT by Liberty at the default activity; macros' stated power %.1f mW" \
+    $cell_mw $macro_mw]
 
   set_pdnsim_source_settings -bump_dx 50 -bump_dy 50 -bump_size 16
   set drops {}
@@ -77,8 +74,7 @@ proc main {} {
     }
     close $file
     if {$worst <= 0} { error "no drop read on $net" }
-    puts [format "early_drop: %s %.2f%% (%.1f mV) as analysed, %.2f%% scaled" $net [expr {100.0 * $worst / $volts}] \
-      [expr {1e3 * $worst}] [expr {100.0 * $worst * $scale / $volts}]]
+    puts [format "early_drop: %s %.2f%% (%.1f mV)" $net [expr {100.0 * $worst / $volts}] [expr {1e3 * $worst}]]
   }
 }
 

@@ -4,6 +4,7 @@
 # a table of the classes. Exits 2 when it cannot run or finds fewer paths than asked.
 #
 # Classes, the first that matches:
+#   gate_enable  ends at the enable of a clock gate (its clock-gating setup check)
 #   port         starts or ends at a port of the block
 #   sram         starts or ends at a macro pin (typical-only views under the SDC's macro derate)
 #   pack_carry   ends in the packer's budget adder (u_pack.u_budget)
@@ -21,6 +22,10 @@ proc classify {path} {
   set end [get_property $path endpoint]
   set start_name [get_full_name $start]
   set end_name [get_full_name $end]
+  if {[regexp {^(.*)/[^/]+$} $end_name -> inst_name]} {
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst ne "NULL" && [string match ICG* [[$inst getMaster] getName]]} { return gate_enable }
+  }
   foreach point [list $start $end] {
     if {[get_property $point is_port]} { return port }
   }
@@ -73,6 +78,29 @@ proc main {} {
   puts "classes: the worst $count setup endpoints at the slow corner, ideal clocks, placement wires, $func_sdc"
   dict for {class figures} $classes {
     puts [format "class %-22s %4d paths, worst %8.1f ps" $class {*}$figures]
+  }
+
+  # every clock gate's enable, whether or not it is among the worst endpoints
+  set enables {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend enables [get_pins [$inst getName]/ENA] }
+  }
+  if {[llength $enables]} {
+    set slacks {}
+    foreach path [find_timing_paths -path_delay max -to $enables -group_path_count [llength $enables] \
+        -endpoint_path_count 1 -sort_by_slack] {
+      lappend slacks [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+    if {[llength $slacks] != [llength $enables]} { error "[llength $slacks] enable paths for [llength $enables] gates" }
+    foreach item [lsort -real -index 0 $slacks] {
+      puts [format "enable %8.1f ps %s -> %s" {*}$item]
+    }
+    set screen [expr {[info exists env(ENABLE_SCREEN)] ? $env(ENABLE_SCREEN) : 60.0}]
+    set under 0
+    foreach item $slacks { if {[lindex $item 0] < $screen} { incr under } }
+    puts [format "class %-22s %4d gates, worst %8.1f ps, %d under the screen of %.0f ps" gate_enable \
+      [llength $slacks] [lindex [lsort -real -index 0 $slacks] 0 0] $under $screen]
   }
 }
 
