@@ -7,9 +7,13 @@ the first reading, which worked through ordinary operation, limits, errors,
 mode changes and the budgets. Rows C1 to C6 come from a second reading of the
 plan. Rows F1 to F3 come after the RTL freeze: two defects of the frozen RTL,
 each fixed with the bench run that shows it, and a model that had fallen
-behind the RTL. Rows G1 to G6 belong to release 1.2, the 1.25 GHz speed grade:
+behind the RTL. Rows G1 to G7 belong to release 1.2, the 1.25 GHz speed grade:
 G1 to G5 come from the reading of the grade's plan and limits before its first
-layout, and G6 from the frozen check of its first layout. Each fix is now part of the specification or the plan. The testbench
+layout, G6 from the frozen check of its first layout and G7 from the spare
+sets' measured share. Rows P1 to P5 belong to release 1.3, the clock gating
+of the grade, from the reading of its plan, and P6 to P12 from the reading of
+its RTL patch (``eco/lp_rtl.patch``) against the requirements and the plan
+before the patch landed. Each fix is now part of the specification or the plan. The testbench
 runs named below are described in ``testbench.rst``, and the layout runs in
 ``runs/``. A check that does not exist yet is marked planned.
 
@@ -360,3 +364,110 @@ runs named below are described in ``testbench.rst``, and the layout runs in
        1.07%, every point off the macros and the corridor within 28.0 um.
        ``check_floorplan.tcl`` measures the share and the reach.
      - runs r20 and r21
+   * - P1
+     - A gate enabled only by its bank's load condition passes no clock
+       while a reset is held, so a bank with a synchronous reset keeps its
+       state: session 5, open with a framed PPDU, keeps its active and
+       pending bits through a core reset of 62 cycles, and a block-ack
+       result for it then passes the header check. The same holds for table
+       data across an APB reset and for PHY FIFO pointers across a PHY
+       reset.
+     - serious
+     - A gate's enable is the OR of every condition that loads its bank, its
+       reset and clears included. The session gates take the core reset;
+       the other gated banks have no reset, and the FIFO pointers are not
+       gated (``physical.rst``, clock gating).
+     - the lockstep runs of ``tests/shadow`` (each domain's reset alone in
+       mid-traffic, every gated register against the ungated sources); the
+       fault ``fault_gate_without_reset`` passes the locked bench and is
+       caught by them
+   * - P2
+     - The summary ring and its head counter advance every cycle and have no
+       enable. Gating the ring alone misaligns it with the counter, and the
+       next pass grants another station's TID.
+     - serious
+     - The ring and the counter are not gated in release 1.3.
+     - the fault ``fault_ring_gated``, caught by the bench's workload run
+   * - P3
+     - The workload is bound by the PHY ports (0.224 of a word per cycle),
+       so the macro gates save about 73 mW and the register banks about
+       4 mW, not 30 to 50 and 10 to 20.
+     - minor, goal reset
+     - The plan expects about 145 mW; the locked goal is 160 mW.
+     - sign-off's power of releases 1.2 (r23) and 1.3 side by side
+   * - P4
+     - A gate is slower than the leaf buffer that it replaces and needs a
+       long enable setup, so an enable loses about 110 to 120 ps against a
+       flop's D input, and a bank too large for one gate would need a
+       buffer level under it.
+     - minor
+     - The gate is ICGx8DC (33.5 ps at 25 fF, 83 ps of setup); every bank
+       has one gate for each 40 registers or fewer, dealt out by location;
+       gates share parent-level buffers above them. Every enable has at
+       least +72.1 ps with ideal clocks at placement.
+     - the class table of run r24 and the own clock report of the routed
+       layout
+   * - P5
+     - Scaling every current of the drop estimate by the power ratio
+       overlooks that the macros' stated power does not fall.
+     - minor
+     - The early estimate scales only the cells' currents; the plan quotes
+       the line through the sign-off points, and sign-off's ir decides.
+     - ``early_drop.tcl`` in run r24, then sign-off's ir
+   * - P6
+     - The patch must stand on the sources of release 1.2; if 1.2 had
+       changed the RTL, the patch would undo its change.
+     - note
+     - Release 1.2 changes no RTL, so release 1.1's patched copy is its
+       source, and make applies the patches with no fuzz or offset on
+       ``rtl/``.
+     - ``make lp-src``
+   * - P7
+     - The session gate opens on the raw table request, while the session
+       loads on the arbitrated take; a take without a request would lose a
+       software write.
+     - minor
+     - The take is the request less a hold and a busy engine
+       (``txagg_window.sv``), so every take is a request; the gate only opens
+       in a few more cycles.
+     - the lockstep runs compare every session register with the ungated
+       sources in every run of the bench
+   * - P8
+     - Splitting the session loop into 64 processes could leave a field
+       assigned without the index, driven twice, or hidden by the new local
+       names.
+     - minor
+     - Every field of a session is indexed by its own generate block.
+     - sign-off's design and structure checks, and the lockstep runs
+   * - P9
+     - Gates with equal clock and enable could be merged by synthesis, so
+       that one gate drives 1,024 flops.
+     - minor
+     - Synthesis keeps every instantiated gate (141 in the netlist); the
+       layout deals a bank's registers out among its gates, at most 40 each.
+     - ``build/lp/synth/cells.txt``, ``build/lp/place/clock_gates.txt``
+   * - P10
+     - A gated macro must hold its read data between reads as the ungated
+       macro does.
+     - minor
+     - The macro models change their read data only on a read, so the held
+       output is the same.
+     - the lockstep runs compare each SRAM wrapper's read data
+   * - P11
+     - The gates' test enable needs a top input, and every simulation and
+       check must read the kit's model of the gate cell.
+     - minor
+     - ``scan_en`` is a top input of the RTL; the bench, the four-state run
+       and the lockstep runs read the kit's model of the gate.
+     - ``make lp-sim``, ``lp-xcheck``, ``lp-shadow``
+   * - P12
+     - Arrays written under several gated clocks (the station copies and the
+       capture registers) read as memories that the equivalence front end
+       cannot map to flops; sign-off's rtl check stopped on them (found after
+       the reading, in run r24). Names such as ``write_clk_low`` read as
+       clock levels.
+     - costs a re-run
+     - Each gated copy is a register of its own in its generate block, with
+       the arrays as wires; the wrappers' gated clocks are ``lower_write_clk``
+       and so on.
+     - sign-off's rtl and equiv checks

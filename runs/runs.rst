@@ -34,6 +34,8 @@ r19  b69278f, release 1.2      route, release   +68.9           0           +6.7
 r20  e122709 to 90be2e8        place, route     +17.2 (place)   0           +8.0 (router)  0         0    123,947  21,842
 r21  049fc5a                   route, sign-off  +64.3           0           +4.7 (FF)      0         0    123,947  21,842
 r22  8b558e2, release 1.2      route, release   +64.3           0           +4.7 (FF)      0         0    123,947  21,842
+r23  37e6fc2, release 1.2      power            n/a             n/a         n/a            n/a       n/a  n/a      n/a
+r24  5924327 and working tree  place, tree      -7.3 (place)    -7.3        +14.0 (tree)   n/a       n/a  112,916  20,954
 ===  ========================  ===============  ==============  ==========  =============  ========  ===  =======  ========
 
 Records: ``r01_sched_candidates.rst``, ``r02_reset_bypass.rst``,
@@ -52,4 +54,7 @@ layout, as for release 1.0. From r16 on, rows belong to release 1.2, the
 ``release_1.2.rst`` (r19 and r22) are their records; ``r20_grade_files.rst``
 (the grade's own SDC and settings, the spare grid, path classes and the early
 drop) and ``r21_grade_signoff.rst`` follow them, and ``signoff.csv`` holds
-r21's figures for ``txagg_1250``.
+r21's figures for ``txagg_1250``. From r23 on, rows belong to release 1.3,
+the grade with clock gates: ``r23_grade_power.rst`` takes release 1.2's power
+apart, and ``r24_lp_trial.rst`` is the placed trial of release 1.3, with its
+tree attempts, the class table and the early drop.
