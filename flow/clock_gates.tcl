@@ -21,14 +21,9 @@ proc net_clock_gate {net} {
   return ""
 }
 
-# a gate drives no more registers than a leaf buffer of the tree
-set gate_max_sinks 40
-
-# banks under several gates
-# Gates on one clock with one enable and one test enable, behind any buffers, are a single bank's gates, so any of
-# them may clock any of the bank's registers. The registers are dealt out again by location, one cluster of
-# neighbours to a gate, because a register's place follows its logic and a bank split by bit index left one gate's
-# registers 140 um apart.
+# neighbours by location
+# The pins are cut into groups along the longer side of their box, at the widest gap between neighbours within a
+# quarter of the even share and the limit of each group.
 proc split_by_location {iterms parts limit} {
   if {$parts == 1} { return [list $iterms] }
   set points {}
@@ -46,8 +41,6 @@ proc split_by_location {iterms parts limit} {
   set first_parts [expr {$parts / 2}]
   set second_parts [expr {$parts - $first_parts}]
 
-  # the cut falls in the widest gap between neighbours, within a quarter of the even share and the limit of
-  # each part
   set even [expr {double($count) * $first_parts / $parts}]
   set low [expr {max(int(ceil(0.75 * $even)), $count - $second_parts * $limit)}]
   set high [expr {min(int(floor(1.25 * $even)), $first_parts * $limit)}]
@@ -65,47 +58,10 @@ proc split_by_location {iterms parts limit} {
     [split_by_location [lrange $sorted $cut end] $second_parts $limit]]
 }
 
-# The net that a chain of buffers repeats.
-proc buffered_source {net} {
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return $net }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-
-proc regroup_clock_gates {} {
-  set banks [dict create]
-  foreach gate [clock_gates] {
-    set key [lmap pin {CLK ENA SE} { [buffered_source [[$gate findITerm $pin] getNet]] getName }]
-    dict lappend banks $key $gate
-  }
-  set moved 0
-  dict for {key gates} $banks {
-    if {[llength $gates] < 2} continue
-    set sinks {}
-    foreach gate $gates { lappend sinks {*}[gate_sinks $gate] }
-    foreach gate $gates cluster [split_by_location $sinks [llength $gates] $::gate_max_sinks] {
-      set net [[$gate findITerm GCLK] getNet]
-      foreach iterm $cluster {
-        if {[$iterm getNet] eq $net} continue
-        $iterm disconnect
-        $iterm connect $net
-        incr moved
-      }
-    }
-  }
-  puts "clock gates: $moved registers dealt to another gate of their bank"
-}
-
 # gate placement
 # A gate that clocks a macro stands beside the macro's clock pin, and a gate of registers at the centroid of their
 # clock pins, so that its output net is as short as a leaf net of the tree. Detailed placement then legalizes it.
 proc place_clock_gates {report_file} {
-  regroup_clock_gates
   set report [open $report_file w]
   set gates [clock_gates]
   foreach gate $gates {
