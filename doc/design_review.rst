@@ -402,9 +402,9 @@ runs named below are described in ``testbench.rst``, and the layout runs in
        buffer level under it.
      - minor
      - The gate is ICGx8DC (33.5 ps at 25 fF, 83 ps of setup); every bank
-       has one gate for each 40 registers or fewer, dealt out by location;
-       gates share parent-level buffers above them. Every enable has at
-       least +72.1 ps with ideal clocks at placement.
+       has one gate for each 40 registers or fewer; gates share
+       parent-level buffers above them. Every enable has at least +72.1 ps
+       with ideal clocks at placement.
      - the class table of run r24 and the own clock report of the routed
        layout
    * - P5
@@ -443,8 +443,8 @@ runs named below are described in ``testbench.rst``, and the layout runs in
      - Gates with equal clock and enable could be merged by synthesis, so
        that one gate drives 1,024 flops.
      - minor
-     - Synthesis keeps every instantiated gate (141 in the netlist); the
-       layout deals a bank's registers out among its gates, at most 40 each.
+     - Synthesis keeps every instantiated gate (141 in the netlist), each
+       with the registers that the RTL gives it, at most 40.
      - ``build/lp/synth/cells.txt``, ``build/lp/place/clock_gates.txt``
    * - P10
      - A gated macro must hold its read data between reads as the ungated

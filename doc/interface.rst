@@ -5,6 +5,9 @@ The block ``txagg`` is the A-MPDU transmit aggregation engine of the access
 point. This document states what is seen at its ports and registers. It is
 written so that the block can be verified from it alone. Sizes and timing of
 the implementation are in the plan (``plan.rst``).
+The clock gates of release 1.3 change nothing at the ports or the
+registers: every register holds, and every output shows, in each cycle what
+it does in release 1.2.
 
 Clocks and resets
 -----------------

@@ -483,3 +483,193 @@ and 2.83% on the grade's first layout (r17), 1.84% and 2.83% on r18, and
 1.87% and 2.83% on the layout with the spare grid (r21),
 against 1.72% and 2.64% for release 1.0. All these figures rest on the
 macros' stated power and typical-only views, and are estimates.
+
+Clock gating of the 1.25 GHz grade
+----------------------------------
+
+Release 1.3 is release 1.2 with clock gates on the macro clock pins and on
+idle register banks. Its function, bench, outline, pins, macro places, supply
+grid, spare sets, chain count and chain domain order are those of release
+1.2, at 800 ps. Its sources are release 1.1's patched copy with
+``eco/lp_rtl.patch`` on top, in ``build/lp/src``; its settings are
+``flow/settings_lp.tcl``, which reads the grade's and changes only the hold
+margins, and its functional constraints are the grade's
+``constraints/func_1250.sdc``.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off draws 219.0 mW at TT on the workload for release 1.2 (run r23):
+142.05 mW internal, 18.94 mW switching and 3.01 mW leakage from Liberty,
+and the specification's stated 55 mW of the 21 macros on top. By sign-off's
+groups, 138.73 mW is macro power (83.73 mW of it from the macros' Liberty),
+52.08 mW sequential, 22.80 mW clock and 5.38 mW combinational.
+``scripts/power_parts.py`` sums sign-off's ``power/instances.tsv`` by kind
+and by unit:
+
+=================  ========  ====================================================
+Kind               mW        Where
+=================  ========  ====================================================
+macro clock pins   83.73     1.345 pJ on every edge of a macro clock pin,
+                             enabled or not: 3.36 mW for each pin at 1.25 GHz
+scan flops         51.89     34,787 flops, almost all of it the clock pin's
+                             internal power
+clock trees        22.80     15.0 mW of it the switching of the trees' wires
+logic and buffers  5.57      synthesized gates, repair and hold buffers, spares
+=================  ========  ====================================================
+
+=============  ========  =====================
+Unit           mW        Of which macros (mW)
+=============  ========  =====================
+scheduler      38.99     13.97
+PHY ports (3)  28.95     27.00
+fetcher        20.33     11.32
+window         20.28     13.97
+staging        15.22     13.99
+packer         4.82      3.49
+=============  ========  =====================
+
+The workload is bound by the PHY ports: 4.48 GB/s over the three radios is
+0.224 of a 16-byte word per clk_core cycle. ``scripts/macro_activity.py``
+reads the share of active cycles of each macro clock pin from the power
+check's activity, that is the share of time for which the enable that the
+pin serves is high:
+
+====================================  ====  =========  ========
+Macros                                Pin   Clock MHz  Active
+====================================  ====  =========  ========
+staging banks 0 to 3                  clk   1250       7.4%
+fabric FIFO, two register files       wclk  800        31.6%
+                                      rclk  1250       20.2%
+PHY FIFO, 6 GHz radio                 wclk  1250       9.2%
+                                      rclk  640        17.9%
+PHY FIFO, 5 GHz radio                 wclk  1250       3.9%
+                                      rclk  320        15.2%
+PHY FIFO, 2.4 GHz radio               wclk  1250       1.7%
+                                      rclk  160        13.5%
+block-ack bitmap banks                clk   1250       0 to 0.41%
+scheduler head and TID state banks    clk   1250       0 to 0.15%
+packer station table                  clk   1250       0.13%
+====================================  ====  =========  ========
+
+Gates
+~~~~~
+
+Every gate is ``txagg_clock_gate``, which instantiates the kit's integrated
+gate ICGx8DC_ASAP7_75t_L: a latch that is open while the clock is low holds
+the OR of the enable and the test enable, and an AND passes the clock while
+the latch holds 1. Each gate's test enable is ``scan_en``, held at 0 in the
+functional mode and 1 in shift, so that in shift every flop and macro is
+clocked and the chains keep their count and domain order.
+
+==============================  =====  ========  ====================================
+Gated                           Gates  Clock     Enable
+==============================  =====  ========  ====================================
+single-port macro clock pins    13     clk_core  the macro's chip enable
+two-clock macro write clocks    8      write     the write enable (the FIFO's push)
+two-clock macro read clocks     8      read      the read enable (the FIFO's issue)
+window sessions, 64 x 30 flops  64     clk_core  the session's reset, store, clear,
+                                                 table request, commit and abort
+scheduler head capture, 256     8      clk_core  the bank's read flag (a register)
+scheduler state capture, 86     4      clk_core  the bank's read flag (a register)
+station radio copies, 128       4      clk_core  a station table write of the radio
+                                                 word
+station quantum copies, 1,024   32     clk_core  a station table write of the
+                                                 quantum word
+==============================  =====  ========  ====================================
+
+A macro keeps its own enable pins, so a gated macro reads and writes in the
+same cycles as before, and its read data holds between reads as the ungated
+macro's does. Each two-clock macro is gated on each side, in the side's own
+domain. A gate's enable is the OR of every condition that loads its bank,
+its synchronous reset and clears included, since the kit's flops have no
+asynchronous reset and a reset acts only on a clock edge. Where the enable
+equals the bank's load condition (the capture registers) the hold
+multiplexer is gone; where one gate serves several entries (the sessions'
+fields, the station copies) the entries keep their own conditions. The
+session gates open for a table request before its arbitration, a superset of
+the table write, to keep the enable shallow. Registers written under several
+gated clocks are registers of their own, not one array, since an array
+written under several clocks is read as a memory that synthesis and
+equivalence tools cannot map to flops.
+
+The scheduler's summary ring (12,800 flops) and its head counter advance in
+every cycle and have no enable, so they are not gated: stopping the ring
+while the counter runs would compare one group's entries with another
+group's flags. Banks whose enable would be a deep cone or whose load
+condition is high in most cycles stay free: the block-ack bitmap's read
+register and the staging capture load in every cycle. The tail-sequence
+table (768 flops) and the register block's command queue (1,024 flops) have
+shallow enables but are not gated in release 1.3.
+
+Enable budget
+~~~~~~~~~~~~~
+
+By the kit's SS figures the gate's output falls 33.5 ps after its clock with
+25 fF of load and a 30 ps input slew, close to the 33 to 39 ps of the leaf
+buffer that it replaces, where ICGx5 takes 50.1 ps; its enable needs 83 ps of
+setup against about 25 ps at a scan flop's D input. The gate's clock arrives one leaf level (about
+40 ps) before the registers that launch its enable. An enable therefore has
+about 100 ps less time than a flop's D input. In the placed trial (run r24)
+every enable has at least +72.1 ps of setup slack with ideal clocks, in which
+the gate's setup is already counted, so every gate keeps at least 30 ps once
+the trees are built. The two tightest are the PHY FIFO write gates, whose
+enable is the FIFO's push, behind the synchronized read pointer and its
+Gray decode; the next is at +137.6 ps.
+
+Clock trees
+~~~~~~~~~~~
+
+The gates are placed and hung on the trees by ``flow/clock_gates.tcl``,
+which finds them by their master:
+
+* Every gate drives 40 registers or fewer (a leaf buffer drives 41 to 48
+  sinks), as the RTL splits its banks, so no buffer stands under a gate.
+  The split is by bit index and the registers stand where their logic
+  pulls them, so a gate's registers may spread: the head capture of
+  scheduler bank 1 spans about 67 by 80 um. Dealing a bank's registers out
+  among its gates by location kept every gate within one cluster, but
+  eqcheck could then no longer prove the placed netlist equal to the RTL,
+  so the layout keeps the RTL's split (run r25).
+* A gate that drives a macro pin stands beside the pin; any other gate stands
+  at the centroid of its registers' clock pins.
+* The tree builder builds the trees without the gates. Neighbouring gates,
+  at most six, then share a buffer of the leaves' parent level (BUFx12f),
+  driven from the nearest net one level higher, so a gate takes the depth of
+  a leaf buffer and no buffer stands under a gate. Hung directly on the
+  parents' nets, the gates' clock pins (5.75 fF each) slowed trees that had
+  been sized without them, and the free registers spread over 89 ps.
+* A buffer whose gated registers arrive later than the mean of the clock's
+  free registers by more than half the level's delay takes its clock one
+  level higher.
+
+clk_core's insertion must stay under 350 ps at SS (315.3 ps in release 1.2)
+and the skew under 80 ps in every domain, over gated and free sinks
+together, as the project's clock report measures them on the routed layout.
+
+Hold margins
+~~~~~~~~~~~~
+
+Sign-off read hold 3 ps below the router's timing in the grade (+4.7 ps
+against +8.0 ps at FF in r21). A gated macro pin arrives up to 8 ps later at
+FF than the leaf buffer would deliver it, and every input pin of that macro
+loses the difference from its hold slack. The ECO stage therefore buffers
+hold pins under 11 ps (3 + 8) and the repair after the trees aims at 14 ps,
+3 ps more for the change from the placed estimate to the routed one; the
+grade's margins were 8 and 10 ps.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+If each macro pin drew its Liberty energy only in its active cycles, the
+macros' 83.7 mW would fall to about 8.4 mW (2.7 mW of it leakage), a saving
+of about 75 mW, and the gated banks (3,414 flops, about a tenth of the
+register power) save about 4 mW less the gates' own, so the workload should
+draw about 145 mW against the goal of 160 mW. The macro share of the saving
+rests on the kit's memory model, which charges every edge and has no enable
+condition on its clock energy; a compiled memory gates its own clock
+internally, so that share is an estimate. A line through release 1.0's and
+1.2's sign-off points (197.45 mW at 2.64% and 219.0 mW at 2.83% on VSS)
+gives about 2.3% on VSS at 160 mW. The stated 55 mW of the macros does not
+fall and the worst VSS point is a fabric FIFO macro, so sign-off's ir check
+decides.

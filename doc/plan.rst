@@ -423,4 +423,23 @@ Release 1.2 is the 1.25 GHz speed grade. It changes no RTL: release 1.1's
 sources are synthesized and laid out again with clk_core at 800 ps, as the
 section on the speed grade below describes.
 
+Release 1.3 adds clock gates to the grade. It leaves ``rtl/`` and release
+1.1's patches as released and carries its change in ``eco/lp_rtl.patch``,
+applied on release 1.1's patched copy; the section on clock gating below
+gives the gates, their enables and their budgets.
+
+======  ==============================================================  ===========================
+Row     Change                                                          Bench run
+======  ==============================================================  ===========================
+L1      Each macro clock pin has its own gate in its SRAM wrapper,      every locked run, the
+        enabled by the access that the pin serves.                      lockstep runs
+L2      The window sessions, the scheduler's head and state capture     every locked run, the
+        registers and its station copies have gates whose enable is     lockstep runs, each
+        the OR of every condition that loads them, resets and clears    domain's reset alone
+        included; a gated copy written under its own gate is a
+        register of its own.
+L3      ``scan_en`` is the test enable of every gate, so that every     the scan shift simulation
+        flop and macro is clocked while the chains shift.               of the routed netlist
+======  ==============================================================  ===========================
+
 .. include:: physical.rst

@@ -357,6 +357,38 @@ Where the interface leaves room, the bench takes these readings:
 * After rst_core_n the bench rewrites STATION as well as TID_STATE and
   SESSION before it sets CONTROL.ENABLE.
 
+Lockstep runs of release 1.3
+----------------------------
+
+The locked bench checks release 1.3 at its ports, and after ``rst_core_n``
+its software opens every session again, so a gate that kept a session's
+state through the reset would not show. The lockstep runs of
+``tests/shadow`` (``make lp-shadow``) therefore simulate the gated sources
+beside release 1.1's ungated ones, both with their module names prefixed,
+under a wrapper named ``txagg`` that drives the gated copy's outputs and
+feeds both copies the same inputs. Half a picosecond after every edge of
+every clock the wrapper compares all outputs, and every register (every
+``*_q`` signal, every target of a nonblocking assignment and every output)
+of each module that holds a ``txagg_clock_gate``, found by a script that
+reads the gated sources: 83 signals in 19 instances. The gated copies that
+are registers of their own inside generate blocks (the station copies and
+the capture registers) are compared through the arrays that they drive,
+``station_radio_q``, ``station_quantum_q``, ``head_capture_q`` and
+``state_capture_q``. A difference prints
+``SHADOW MISMATCH`` with the time, the signal and both values.
+
+The runs are every run of the locked bench, and six of the project's own on
+the workload, each asserting one reset alone (``rst_core_n``, ``rst_noc_n``,
+each PHY reset, ``rst_apb_n``) on both copies at 8,000 ns, in mid-traffic
+with the gated banks loaded. The bench does not expect these resets, so
+only the comparison is judged in them. A gate whose enable leaves out the
+core reset (``tests/cases/fault_gate_without_reset.patch``) passes every
+locked run and fails three lockstep runs, first on
+``u_window.u_sessions.active``; a summary ring gated on its own
+(``tests/cases/fault_ring_gated.patch``) fails the locked workload run and
+every lockstep run. SRAM contents are compared through the wrappers' read
+data only.
+
 Surviving mutants
 -----------------
 

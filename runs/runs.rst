@@ -36,6 +36,7 @@ r21  049fc5a                   route, sign-off  +64.3           0           +4.7
 r22  8b558e2, release 1.2      route, release   +64.3           0           +4.7 (FF)      0         0    123,947  21,842
 r23  37e6fc2, release 1.2      power            n/a             n/a         n/a            n/a       n/a  n/a      n/a
 r24  5924327 and working tree  place, tree      -7.3 (place)    -7.3        +14.0 (tree)   n/a       n/a  112,916  20,954
+r25  4826cec to ce6ef38        route, parts     +63.1 (router)  0           +11.1 (route)  0         0    n/a      n/a
 ===  ========================  ===============  ==============  ==========  =============  ========  ===  =======  ========
 
 Records: ``r01_sched_candidates.rst``, ``r02_reset_bypass.rst``,
@@ -56,5 +57,6 @@ layout, as for release 1.0. From r16 on, rows belong to release 1.2, the
 drop) and ``r21_grade_signoff.rst`` follow them, and ``signoff.csv`` holds
 r21's figures for ``txagg_1250``. From r23 on, rows belong to release 1.3,
 the grade with clock gates: ``r23_grade_power.rst`` takes release 1.2's power
-apart, and ``r24_lp_trial.rst`` is the placed trial of release 1.3, with its
-tree attempts, the class table and the early drop.
+apart, ``r24_lp_trial.rst`` is the placed trial of release 1.3, with its
+tree attempts, the class table and the early drop, and ``r25_lp_route.rst``
+its first routed layouts.
