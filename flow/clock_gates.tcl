@@ -58,10 +58,14 @@ proc split_by_location {iterms parts limit} {
     [split_by_location [lrange $sorted $cut end] $second_parts $limit]]
 }
 
+# registers of a gate lie within this distance of its centroid on either axis, in um
+set gate_reach 15.0
+
 # gate placement
 # A gate that clocks a macro stands beside the macro's clock pin, and a gate of registers at the centroid of their
 # clock pins, so that its output net is as short as a leaf net of the tree. Detailed placement then legalizes it.
 proc place_clock_gates {report_file} {
+  set ::gate_sinks_moved 0
   set report [open $report_file w]
   set gates [clock_gates]
   foreach gate $gates {
@@ -86,6 +90,22 @@ proc place_clock_gates {report_file} {
       set x [expr {$x / [llength $sinks]}]
       set y [expr {$y / [llength $sinks]}]
       set kind registers
+
+      # registers far from their gate
+      # A register farther than gate_reach from the centroid on either axis moves in to that distance. Registers
+      # stand where their logic pulls them, and the clock net of a gate whose registers spanned 67 by 80 um broke
+      # the clock slew limit at TT.
+      set reach [expr {$::gate_reach * [[ord::get_db_block] getDbUnitsPerMicron]}]
+      foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found sink_x sink_y
+        set dx [expr {max(-$reach, min($reach, $sink_x - $x)) + $x - $sink_x}]
+        set dy [expr {max(-$reach, min($reach, $sink_y - $y)) + $y - $sink_y}]
+        if {$dx == 0 && $dy == 0} continue
+        set inst [$iterm getInst]
+        lassign [$inst getLocation] inst_x inst_y
+        $inst setLocation [expr {round($inst_x + $dx)}] [expr {round($inst_y + $dy)}]
+        incr ::gate_sinks_moved
+      }
     }
     set master [$gate getMaster]
     $gate setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
@@ -94,5 +114,5 @@ proc place_clock_gates {report_file} {
       [expr {$x / [[ord::get_db_block] getDbUnitsPerMicron]}] [expr {$y / [[ord::get_db_block] getDbUnitsPerMicron]}]]
   }
   close $report
-  puts "clock gates: [llength $gates] gates placed beside their loads"
+  puts "clock gates: [llength $gates] gates placed beside their loads, $::gate_sinks_moved registers moved in"
 }
