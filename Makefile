@@ -175,9 +175,9 @@ ci-function:
 	$(call ci_step,grade-function,$(MAKE) --no-print-directory ci-grade-function)
 	$(call ci_step,lp-function,$(MAKE) --no-print-directory ci-lp-function)
 	$(call ci_step,lp-place,$(MAKE) --no-print-directory lp-place)
-	$(call ci_step,lp-equiv,$(lp_make) -o $(LP)/place/txagg.odb equiv)
+	$(call ci_step,lp-equiv,$(MAKE) --no-print-directory lp-equiv)
 	$(call ci_step,lp-early,$(ci_lp_early))
-	$(call ci_step,lp-floorplan,$(lp_make) -o $(LP)/place/txagg.odb check-floorplan)
+	$(call ci_step,lp-floorplan,$(MAKE) --no-print-directory lp-check-floorplan)
 
 # release 1.1: the patched RTL and bench of the ECO
 ci-smpdu-function: smpdu-src
@@ -387,7 +387,7 @@ lp_make = $(MAKE) --no-print-directory BUILD=$(LP) $(LP_VARS) RTL_FILES="$(lp_fi
 lp_src_inputs = $(LP_PATCHES) design.json $(RTL_FILES) $(BENCH_FILES) $(wildcard tb/*.sv) $(wildcard model/*.sv) \
   scripts/grade_design.py
 
-.PHONY: lp lp-src lp-place lp-views lp-picture lp-sim lp-xcheck
+.PHONY: lp lp-src lp-place lp-equiv lp-check-floorplan lp-views lp-picture lp-sim lp-xcheck
 lp: $(LP)/final/txagg.gds
 lp-src: $(LP)/design.json
 
@@ -403,6 +403,12 @@ $(LP)/design.json: $(BUILD)/hash/lp_src.sha256
 
 lp-place: $(LP)/design.json $(BUILD)/floorplan/txagg.odb
 	@$(lp_make) $(LP)/place/txagg.odb
+
+# the placed database as it is, as CI takes it; the file list of the gated sources is read once they exist
+lp-equiv: $(LP)/design.json
+	@$(lp_make) -o $(LP)/place/txagg.odb equiv
+lp-check-floorplan: $(LP)/design.json
+	@$(lp_make) -o $(LP)/place/txagg.odb check-floorplan
 $(LP)/final/txagg.gds: $(LP)/design.json $(BUILD)/floorplan/txagg.odb FORCE
 	@$(lp_make) $@
 lp-views: $(LP)/final/txagg.gds
