@@ -417,6 +417,23 @@ the rules of ``interface.rst``.
   read side is in reset from 2.5 ns at the latest. Only a reset pulse of a few
   nanoseconds could show the mutant, and the interface requires 50 ns.
 
+On release 1.3's gated sources the check draws anew. The two mutants above
+survive as 10 and 104, and three more survive (r26), each in a station copy
+that the patch made a register of its own with its own write condition:
+
+* 6, the quantum gate of stations 50 and 51 opened by radio-word writes
+  instead of quantum writes;
+* 91, the quantum copy of station 15 never written;
+* 100, the radio copy of station 36 written for every other station's radio
+  word.
+
+The locked bench programs and schedules stations 0 to 5, 8, 9, 16 to 18 and
+24 to 26 (and reads station 61's entry back), so none of these stations
+carries traffic and no port shows the change. In releases 1.0 to 1.2 the
+copies were one array written at a computed index, so a mutant there touched
+every station. A run that programs and schedules every station would show
+them; it is not part of release 1.3.
+
 Mutant 16, ``rtl/txagg_fetch_core.sv:99``, the flush flag of radio 0 stuck at
 0, survived until the flush_held run was added. The generation bit of radio 0
 then toggles in every cycle of a flush instead of once, and after a flush of
