@@ -52,7 +52,7 @@ route: $(BUILD)/route/txagg.odb
 eco: $(BUILD)/eco/txagg.odb
 finish: $(BUILD)/final/txagg.def
 gds: $(BUILD)/final/txagg.gds
-views: $(BUILD)/views/txagg.lef smpdu-views
+views: $(BUILD)/views/txagg.lef smpdu-views grade-views lp-views
 picture: doc/layout.png
 
 # content hashes

@@ -53,6 +53,22 @@ are open; an ECO reconnects them in metal. The spare flops are in the
 clk_core chains, which hold 2,179 or 2,180 flops each (2,171 to 2,174 in
 release 1.1), so a scan load takes six shift cycles more than in release 1.1.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with clock gates inside the block. Ports, pins,
+LEF, outline, macro places, supply straps, spare sets, chain count and chain
+order stay those of release 1.2, so it replaces releases 1.0 to 1.2 in a top
+without a change of floorplan or wiring (``runs/release_1.3.rst``). Its
+netlist, timing models, parasitics, constraints and scan order are its own:
+``make lp-views`` writes them into ``build/lp/views``, with the same files
+as below. ``scan_en`` is also the test enable of every gate, so it must be
+held high through every shift cycle, as for the scan flops; with it low in
+the functional mode, the gated macros and banks receive clock edges only in
+the cycles that load them. The block draws 137.0 mW at TT on the workload
+against release 1.2's 219.0 mW (run r27, an estimate), and its static drop
+is 1.59% on VDD and 1.67% on VSS.
+
 Release 1.0 has the fault F4: a core reset that ends while a PHY holds
 ``PFX_ready`` low on a beat leaves that PPDU without its last beat. With
 release 1.0 a PHY must take beats while ``rst_core_n`` is low, so that the

@@ -630,7 +630,11 @@ which finds them by their master:
   scheduler bank 1 spans about 67 by 80 um. Dealing a bank's registers out
   among its gates by location kept every gate within one cluster, but
   eqcheck could then no longer prove the placed netlist equal to the RTL,
-  so the layout keeps the RTL's split (run r25).
+  so the layout keeps the RTL's split (run r25). Instead the placement
+  moves a gate's registers to within 15 um of the gate's centroid on either
+  axis before the gate stands there; with the registers where their logic
+  put them, two gates' clock pins reached 72 ps of slew at TT against the
+  limit of 60 ps (run r26).
 * A gate that drives a macro pin stands beside the pin; any other gate stands
   at the centroid of its registers' clock pins.
 * The tree builder builds the trees without the gates. Neighbouring gates,
@@ -645,7 +649,8 @@ which finds them by their master:
 
 clk_core's insertion must stay under 350 ps at SS (315.3 ps in release 1.2)
 and the skew under 80 ps in every domain, over gated and free sinks
-together, as the project's clock report measures them on the routed layout.
+together, as the project's clock report measures them on the routed layout:
+326.7 ps and 54.6 ps in run r27, and 6.4 to 23.2 ps in the other domains.
 
 Hold margins
 ~~~~~~~~~~~~
@@ -658,8 +663,8 @@ hold pins under 11 ps (3 + 8) and the repair after the trees aims at 14 ps,
 3 ps more for the change from the placed estimate to the routed one; the
 grade's margins were 8 and 10 ps.
 
-Expected figures
-~~~~~~~~~~~~~~~~
+Figures
+~~~~~~~
 
 If each macro pin drew its Liberty energy only in its active cycles, the
 macros' 83.7 mW would fall to about 8.4 mW (2.7 mW of it leakage), a saving
@@ -673,3 +678,10 @@ internally, so that share is an estimate. A line through release 1.0's and
 gives about 2.3% on VSS at 160 mW. The stated 55 mW of the macros does not
 fall and the worst VSS point is a fabric FIFO macro, so sign-off's ir check
 decides.
+
+Sign-off measured 137.0 mW on the workload (run r27): the macros' Liberty
+power fell from 83.73 to 8.51 mW, the flops' from 51.89 to 46.59 mW and the
+trees' from 22.80 to 20.91 mW, and the gates draw 0.19 mW. The static drop is
+1.59% on VDD and 1.67% on VSS, and the worst VSS point is now a leaf buffer
+of the tree. Setup at SS is +36.9 ps and hold at FF +8.2 ps, and the hold
+buffers take 6.07% of the standard-cell area.

@@ -37,6 +37,8 @@ r22  8b558e2, release 1.2      route, release   +64.3           0           +4.7
 r23  37e6fc2, release 1.2      power            n/a             n/a         n/a            n/a       n/a  n/a      n/a
 r24  5924327 and working tree  place, tree      -7.3 (place)    -7.3        +14.0 (tree)   n/a       n/a  112,916  20,954
 r25  4826cec to ce6ef38        route, parts     +63.1 (router)  0           +11.1 (route)  0         0    n/a      n/a
+r26  ce6ef38                   route, sign-off  +70.2           0           +8.6 (FF)      0         0    129,028  22,371
+r27  c5f4f40                   route, sign-off  +36.9           0           +8.2 (FF)      0         0    132,532  22,517
 ===  ========================  ===============  ==============  ==========  =============  ========  ===  =======  ========
 
 Records: ``r01_sched_candidates.rst``, ``r02_reset_bypass.rst``,
@@ -59,4 +61,6 @@ r21's figures for ``txagg_1250``. From r23 on, rows belong to release 1.3,
 the grade with clock gates: ``r23_grade_power.rst`` takes release 1.2's power
 apart, ``r24_lp_trial.rst`` is the placed trial of release 1.3, with its
 tree attempts, the class table and the early drop, and ``r25_lp_route.rst``
-its first routed layouts.
+its first routed layouts, ``r26_lp_signoff.rst`` and ``r27_lp_signoff.rst``
+its whole sign-offs (r26 failed on clock-pin slew, r27 passed), and
+``signoff.csv`` holds r27's figures for ``txagg_lp``.
