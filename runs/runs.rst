@@ -39,6 +39,7 @@ r24  5924327 and working tree  place, tree      -7.3 (place)    -7.3        +14.
 r25  4826cec to ce6ef38        route, parts     +63.1 (router)  0           +11.1 (route)  0         0    n/a      n/a
 r26  ce6ef38                   route, sign-off  +70.2           0           +8.6 (FF)      0         0    129,028  22,371
 r27  c5f4f40                   route, sign-off  +36.9           0           +8.2 (FF)      0         0    132,532  22,517
+r28  190c4c5, release 1.3      route, release   +36.9           0           +8.2 (FF)      0         0    132,532  22,517
 ===  ========================  ===============  ==============  ==========  =============  ========  ===  =======  ========
 
 Records: ``r01_sched_candidates.rst``, ``r02_reset_bypass.rst``,
@@ -62,5 +63,6 @@ the grade with clock gates: ``r23_grade_power.rst`` takes release 1.2's power
 apart, ``r24_lp_trial.rst`` is the placed trial of release 1.3, with its
 tree attempts, the class table and the early drop, and ``r25_lp_route.rst``
 its first routed layouts, ``r26_lp_signoff.rst`` and ``r27_lp_signoff.rst``
-its whole sign-offs (r26 failed on clock-pin slew, r27 passed), and
-``signoff.csv`` holds r27's figures for ``txagg_lp``.
+its whole sign-offs (r26 failed on clock-pin slew, r27 passed),
+``release_1.3.rst`` (r28) the release record with ``r28_drc_windows.txt``,
+and ``signoff.csv`` holds r27's figures for ``txagg_lp``.
