@@ -88,9 +88,8 @@ No  Finding                                                      Done in release
                                                                  1.3's runs is recorded below.
 5   CI took 18.2 minutes with three configurations.              CI runs lock, design and bench on all
                                                                  four and the layout steps on 1.0 and 1.3;
-                                                                 a fresh clone at ``c5f4f40`` took 15.0
-                                                                 minutes beside a sign-off, 13 of 14
-                                                                 steps passed (see below).
+                                                                 a fresh clone at ``be3d855`` passed all
+                                                                 14 steps in 14.2 minutes (see below).
 ==  ===========================================================  ==========================================
 
 DRC windows
@@ -118,8 +117,9 @@ sign-off r27 ran beside it: 15.0 minutes, 13 of 14 steps passed. The step
 ``lp-equiv`` failed at once: as one line of the CI recipe it read the gated
 sources' file list before ``make lp-src`` had written them, and found no top.
 Commit ``b5b0766`` runs it and the floorplan check as make targets of their
-own, and the step alone then passed (equivalent, 27 s). The whole CI was not
-run again after that commit in this session.
+own, and the step alone then passed (equivalent, 27 s). Run again in a
+fresh clone at ``be3d855`` with an empty HOME, CI passed all 14 steps in
+14.2 minutes, ``lp-equiv`` in 18 s.
 
 Not checked
 -----------
