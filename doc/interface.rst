@@ -146,6 +146,9 @@ PFX_last     out    1      last beat of a PPDU
 PFX_abort    out    1      with PFX_last: the PPDU ended early and is void
 ===========  =====  =====  ====================================================
 
+Once ``PFX_valid`` is high, it and the beat hold until ``PFX_ready`` is high,
+except while the radio's own reset acts.
+
 Scan and test (south)
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -261,7 +264,8 @@ the rules for a clk_noc reset.
 
 A table write, or a block-ack result, is seen by every TXOP start accepted
 more than 2 x 512 / SCHED_CANDIDATES + 16 clk_core cycles after the write
-completes or the result's last beat is accepted.
+completes or the result's last beat is accepted. A start accepted earlier may
+see it or not.
 
 PPDU on a PHY port
 ~~~~~~~~~~~~~~~~~~
@@ -330,8 +334,8 @@ PAYLOAD_ERROR). When the re-read of a descriptor returns an error, that MPDU
 and the remaining MPDUs of the PPDU are not sent. The PPDU is filled to its
 announced length with EOF padding delimiters and ends normally; its MPDU count
 then exceeds the MPDUs sent (status bit DESC_ERROR). An errored payload beat
-carries its data as returned, and the FCS sent is the inverse of the CRC32 of
-the bytes sent.
+carries its data as returned, with the sequence number written into bytes 22
+and 23, and the FCS sent is the inverse of the CRC32 of the bytes sent.
 
 When the subframes end on a 16-byte boundary, no EOF padding follows. In a
 header with an MPDU count of zero, the station and TID fields carry no
@@ -380,7 +384,8 @@ Bits     Header beat
 6        1 block-ack, 0 no block-ack
 7        0
 19:8     SSN, the first sequence number of the bitmap (block-ack only)
-22:20    bitmap length code: 64, 128, 256, 512 or 1,024 bits for codes 0 to 4
+22:20    bitmap length code: 64, 128, 256, 512 or 1,024 bits for codes 0
+         to 4, and codes 5 to 7 are not allowed
 63:23    0
 =======  =====================================================================
 
@@ -426,7 +431,8 @@ Registers
 ---------
 
 Registers are 32 bits wide. A reserved bit reads 0 and ignores writes. A write
-to a read-only register is ignored and completes without error. An access to
+to a read-only register is ignored and completes without error. A read of a
+write-only register returns 0 without error. An access to
 an address not listed completes with PSLVERR. Registers marked
 core live in clk_core: an access to them takes a handshake into clk_core and
 completes a few clk_apb cycles later, and while the core is in reset it
@@ -476,7 +482,10 @@ MPDU go out with EOF 0 in the meantime. In release 1.0 CONTROL bit 1 is
 reserved and reads 0.
 
 ERROR_INFO: bit 31 payload (1) or descriptor (0), bits 29:28 radio (3 for a
-walk), bits 20:12 TID, bits 11:0 sequence number.
+walk), bits 20:12 TID, bits 11:0 sequence number. An error response sets its
+status bit and ERROR_INFO when it returns, also for a PPDU that a reset then
+ends, except a re-read that follows a failed re-read of the same PPDU. Beats
+dropped after a reset report nothing.
 
 CQ_DATA: bit 31 valid (0 when the queue was empty), bit 30 acknowledged (1)
 or failed (0), bits 29:24 session, bits 22:12 count minus one, bits 11:0 the
@@ -512,12 +521,14 @@ Table  Name         Entries  Bits  Fields
                                    15:0 quantum
 3      SESSION      64       64    write: 0 active, 3:1 window size code
                                    (64 << code, codes 0 to 4), 15:4 start
-                                   sequence number; read: 0 and 3:1 as written,
+                                   sequence number; read: 0 as written, 3:1
+                                   the window size code of the last open,
                                    15:4 and 27:16 window start, 39:28 next
                                    sequence number, 40 pending
 =====  ===========  =======  ====  ==============================================
 
-Index is the TID index (station x 8 + TID) for TID_STATE and HEAD. A write of
+Index is the TID index (station x 8 + TID) for TID_STATE and HEAD. At most one
+enabled TID_STATE entry may name a session. A write of
 a TID_STATE entry also sets the TID's deficit to zero and ends its unfittable
 flag, and a write of a STATION entry ends the flag of the station's TIDs. A
 write of a SESSION entry with active 1 opens the session: the window start and
@@ -581,7 +592,9 @@ noc        Resets the AXI manager and the pass-through pipeline, together with
            waits for AXI data: each such PPDU ends aborted, its session's
            pending flag is cleared, and its staging space is released. An
            aborted PPDU ends with one beat that has ``PFX_last`` and
-           ``PFX_abort`` high, after the last beat of data that it had.
+           ``PFX_abort`` high, after the last beat of data that it had. A
+           PPDU in progress or admitted when the reset acts may also end
+           aborted when its data had all arrived.
 phyN       Resets the radio's PHY port and the core side of its PHY FIFO. The
            core flushes the radio's stream context and staging region, stops
            issuing its fetches, and discards the beats of its bursts still
@@ -604,4 +617,4 @@ synchronization: an APB access to a core register within ten clk_apb cycles
 after ``rst_core_n`` rises may still complete with PSLVERR, and a TXOP start
 for a radio within ten clk_core cycles after that radio's reset rises may
 still be discarded and counted. PPDU_ABORT is set for every PPDU that ends
-with ``PFX_abort``.
+with ``PFX_abort``, except one that a core reset ends.
