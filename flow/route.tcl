@@ -48,6 +48,10 @@ proc route_globally {} {
   foreach seed {2 3 5 7} {
     set_global_routing_random -seed $seed
     file delete $build_dir/route/congestion.rpt
+
+    # a route without overflow stores no markers and writes the last route's into its report, so those go first
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
     global_route -allow_congestion -congestion_iterations 100 \
       -congestion_report_file $build_dir/route/congestion.rpt -guide_file $build_dir/route/route.guide
     set overflow [marker_count $build_dir/route/congestion.rpt]
