@@ -52,7 +52,7 @@ route: $(BUILD)/route/txagg.odb
 eco: $(BUILD)/eco/txagg.odb
 finish: $(BUILD)/final/txagg.def
 gds: $(BUILD)/final/txagg.gds
-views: $(BUILD)/views/txagg.lef smpdu-views grade-views lp-views
+views: $(BUILD)/views/txagg.lef smpdu-views grade-views lp13-views lp-views
 picture: doc/layout.png
 
 # content hashes
@@ -378,7 +378,7 @@ grade-picture: $(GRADE)/final/txagg.gds
 # The sources are release 1.1's patched copy with eco/lp_rtl.patch on top, in LP/src, and the layout is the
 # grade's, laid out anew in LP with the gates placed and hung on the trees by flow/clock_gates.tcl.
 LP := $(BUILD)/lp
-LP_PATCHES := $(ECO_PATCHES) eco/lp_rtl.patch
+LP_PATCHES := $(ECO_PATCHES) eco/lp_rtl.patch eco/ports_rtl.patch eco/ports_tests.patch
 LP_VARS = FUNC_SDC=constraints/func_1250.sdc FLOW_SETTINGS=flow/settings_lp.tcl FLOW_SETTINGS_BASE=flow/settings_1250.tcl
 lp_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LP)/design.json)
 lp_make = $(MAKE) --no-print-directory BUILD=$(LP) $(LP_VARS) RTL_FILES="$(lp_files)" \
@@ -391,14 +391,19 @@ lp_src_inputs = $(LP_PATCHES) design.json $(RTL_FILES) $(BENCH_FILES) $(wildcard
 lp: $(LP)/final/txagg.gds
 lp-src: $(LP)/design.json
 
-$(LP)/design.json: $(BUILD)/hash/lp_src.sha256
-	@rm -rf $(LP)/src && mkdir -p $(LP)/src
-	@cp -r rtl tb model design.json $(LP)/src
-	@for patch in $(LP_PATCHES); do patch -s -t -p1 -d $(LP)/src < $$patch || exit 1; done
-	@python3 scripts/grade_design.py $(LP)/src/design.json $@ --prefix $(LP)/src --add-file rtl/txagg_clock_gate.sv \
-	  --config flow/settings_lp.tcl --sdc constraints/func_1250.sdc
-	@python3 scripts/grade_design.py $(LP)/src/design.json $(LP)/design_1062.json --prefix $(LP)/src \
+# the gated sources in folder $(1), with patches $(2)
+define lp_sources
+	@rm -rf $(1)/src && mkdir -p $(1)/src
+	@cp -r rtl tb model design.json $(1)/src
+	@for patch in $(2); do patch -s -t -p1 -d $(1)/src < $$patch || exit 1; done
+	@python3 scripts/grade_design.py $(1)/src/design.json $(1)/design.json --prefix $(1)/src \
+	  --add-file rtl/txagg_clock_gate.sv --config flow/settings_lp.tcl --sdc constraints/func_1250.sdc
+	@python3 scripts/grade_design.py $(1)/src/design.json $(1)/design_1062.json --prefix $(1)/src \
 	  --add-file rtl/txagg_clock_gate.sv --config flow/settings_lp.tcl --sdc constraints/func_1250.sdc --period 0.941176
+endef
+
+$(LP)/design.json: $(BUILD)/hash/lp_src.sha256
+	$(call lp_sources,$(LP),$(LP_PATCHES))
 	@echo "lp: $@ names the gated sources in $(LP)/src with clk_core at 0.8 ns, design_1062.json at 0.941176 ns"
 
 lp-place: $(LP)/design.json $(BUILD)/floorplan/txagg.odb
@@ -417,6 +422,24 @@ lp-picture: $(LP)/final/txagg.gds
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(LP) IMAGE=doc/layout_lp.png $(OPENROAD) -exit flow/picture.tcl \
 	  > $(LP)/final/picture.log 2>&1 || (tail -20 $(LP)/final/picture.log; exit 1)
 
+# release 1.3 as released, without the port repairs, laid out in LP13 for its views
+LP13 := $(BUILD)/lp13
+LP13_PATCHES := $(ECO_PATCHES) eco/lp_rtl.patch
+lp13_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LP13)/design.json)
+lp13_make = $(MAKE) --no-print-directory BUILD=$(LP13) $(LP_VARS) RTL_FILES="$(lp13_files)" \
+  PIN_SOURCE=$(BUILD)/floorplan/txagg.def
+lp13_src_inputs = $(LP13_PATCHES) design.json $(RTL_FILES) $(BENCH_FILES) $(wildcard tb/*.sv) $(wildcard model/*.sv) \
+  scripts/grade_design.py
+
+.PHONY: lp13-views
+$(LP13)/design.json: $(BUILD)/hash/lp13_src.sha256
+	$(call lp_sources,$(LP13),$(LP13_PATCHES))
+	@echo "lp13: $@ names release 1.3's gated sources in $(LP13)/src"
+$(LP13)/final/txagg.gds: $(LP13)/design.json $(BUILD)/floorplan/txagg.odb FORCE
+	@$(lp13_make) $@
+lp13-views: $(LP13)/final/txagg.gds
+	@$(lp13_make) $(LP13)/views/txagg.lef
+
 # the gated sources in the simulator: LP_TEST and SEED pick the run, LP_PERIOD the clk_core period in ns
 LP_TEST ?= workload
 LP_PERIOD ?= 0.8
@@ -424,7 +447,7 @@ $(LP)/cells/cells.v: scripts/cell_models.py scripts/scan_bench.py
 	python3 scripts/cell_models.py $@
 lp-sim: $(LP)/design.json $(LP)/cells/cells.v
 	@mkdir -p $(LP)/sim
-	cd $(LP)/sim && $(POPPY) sim --threads $(THREADS) --timescale 1ns/1ps --top $(BENCH_TOP) \
+	cd $(LP)/sim && $(BENCH_RUN) $(BENCH_TOP) \
 	  $(addprefix $(CURDIR)/,$(lp_files) $(LP)/cells/cells.v $(MODEL_FILES)) \
 	  $(addprefix $(CURDIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(LP)/design.json)) \
 	  +test=$(LP_TEST) +seed=$(SEED) +period_ns=$(LP_PERIOD)
