@@ -13,7 +13,9 @@ layout, G6 from the frozen check of its first layout and G7 from the spare
 sets' measured share. Rows P1 to P5 belong to release 1.3, the clock gating
 of the grade, from the reading of its plan, and P6 to P12 from the reading of
 its RTL patch (``eco/lp_rtl.patch``) against the requirements and the plan
-before the patch landed. Each fix is now part of the specification or the plan. The testbench
+before the patch landed. Rows D1 to D6 come from the reading of release
+1.3.1's RTL patch (``eco/ports_rtl.patch``) against the requirements, the
+plan and the specification, before its sign-off. Each fix is now part of the specification or the plan. The testbench
 runs named below are described in ``testbench.rst``, and the layout runs in
 ``runs/``. A check that does not exist yet is marked planned.
 
@@ -471,3 +473,63 @@ runs named below are described in ``testbench.rst``, and the layout runs in
        the arrays as wires; the wrappers' gated clocks are ``lower_write_clk``
        and so on.
      - sign-off's rtl and equiv checks
+   * - D1
+     - A PHY reset after the radio has ended N PPDUs (N not a multiple of
+       8), with two PPDUs of sessions S1 and S2 held: the end-token FIFO's
+       write side takes the PHY reset and its read side only the core
+       reset, so the write pointer returns to 0, the core reads tokens that
+       no PPDU gave, and one session stays pending.
+     - blocking as read
+     - The case does not fail: the two-clock FIFO clears a side's pointer
+       only while the other side is in reset as well, so a PHY reset alone
+       leaves both pointers where they are. A unit bench of both wirings
+       under 4,000 random resets gave equal outputs. The write side now
+       takes the core reset alone, which states the rule directly.
+     - phy_end_tokens (passes with either wiring)
+   * - D2
+     - Starts A and B of radio 0 and then C of radio 2: B waits for room
+       until A's last MPDU command is taken, at the 2.4 GHz port's pace,
+       and C waits behind B, against the texts that no PHY port holds a
+       start of another radio.
+     - costs a re-run
+     - None in the RTL: starts are served in the order accepted. The
+       interface, the plan and row Q1 now say that a start of a radio
+       without room holds the starts behind it.
+     - stall_tables (one start ahead only); the held case is not run
+   * - D3
+     - The start bound counts from the start ahead and its walk, but B of
+       D2 can exceed it by the rest of A's PPDU, and the wait for room is
+       not visible at a port.
+     - minor
+     - The bound also counts from the last beat on the port of the PPDU of
+       the previous start of the same radio.
+     - stall_tables
+   * - D4
+     - The parked walk of the window manager has one gate for 43 registers,
+       above the 40 of the gate rule, and the gate table lists neither it
+       nor the stream's notice gates.
+     - minor
+     - The parked walk takes the free clock, loaded in PARK: split over two
+       gates, its registers came first on the tree and clk_core's skew
+       reached 85.7 ps (run r29). The gate table lists the stream's two
+       notice gates.
+     - r29, ``build/lp/place/clock_gates.txt``
+   * - D5
+     - About 3,700 added flops and 1,700 to 1,800 um2 against the fixed
+       outline are not derived, and the packer grows beside the densest
+       unit.
+     - minor
+     - The plan gives the registers by unit from synthesis; the trial
+       layouts measured the placement (run r29).
+     - r29
+   * - D6
+     - From the patch alone: a request that runs while a result is parked
+       rewrites the result's pending state; a bitmap beat taken in the
+       parking cycle; a PARK write-back of the work word before it holds
+       the word read.
+     - not shown
+     - Not shown to fail. The window pipeline model holds the park, the
+       saved walk and the resume, and checks the bitmap after every result,
+       with no error; a beat taken in the parking cycle was not worked
+       separately.
+     - ``make model``, cq_full_write

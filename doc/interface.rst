@@ -205,6 +205,21 @@ TXOP_DISCARD. ``txop_ready`` is low while the core is in reset and while
 CONTROL.ENABLE is 0, and otherwise whenever the four-entry request queue is
 full.
 
+A request is taken from the queue once the passes and walks of the request
+before it are over and its radio has room. A radio has room when no PPDU of
+the radio is being admitted and the radio's previous PPDU has handed its
+header word to the framing stream and its last MPDU to the fetcher. The
+fetcher takes a radio's MPDUs only as the radio's staging space frees, at the
+pace of its PHY port, so a request can wait for the PPDU before it on the same
+radio, and the requests behind it, of any radio, wait with it. A request waits
+for no PHY port when no request ahead of it waits for room. It is taken from
+the queue at most 3 x 512 / SCHED_CANDIDATES + 40 clk_core cycles after the
+latest of its acceptance, the taking of the request before it, the last
+descriptor beat (RID 3) that the walks of that request read on the AXI port,
+and the last beat on the port of the PPDU of the previous request of its
+radio, plus 512 / SCHED_CANDIDATES + 8 cycles for each table access served
+meanwhile. A request for radio 3 or for a radio in reset needs no room.
+
 Scheduling
 ~~~~~~~~~~
 
@@ -502,7 +517,13 @@ Tables
 ~~~~~~
 
 A table access selects a table and an entry in TABLE_SELECT, and is started by
-a write to TABLE_COMMAND, which completes when the access is done. A command
+a write to TABLE_COMMAND, which completes when the access is done. An access
+to TID_STATE or HEAD is served between two passes of the scheduler. It
+completes at most 8 clk_apb cycles plus 3 x 512 / SCHED_CANDIDATES + 40
+clk_core cycles after the later of its setup phase and the last descriptor
+beat (RID 3) on the AXI port before it completes, whatever the PHY ports do.
+The beats of a walk can wait behind a fifth MPDU with a payload error (PPDU on
+a PHY port, above), and the access then waits with them. A command
 other than 1 or 2, a table code above 3, an index beyond the table's entries,
 or a SESSION write with a window size code above 4 completes with PSLVERR and
 has no effect.
@@ -546,12 +567,24 @@ APB table write and the scheduler's read of the     The write takes effect betwe
 same TID                                            pass sees the whole old or the whole new entry
 APB table write of a session and a block-ack        Served in the order they reach the window
 result or walk commit on it                         manager; order is free
+SESSION write that opens a session after a walk     The commit keeps the window start that the
+read its window, and the walk's commit              write set, sets the next sequence number to
+                                                    the one after the walk's new MPDUs, and sets
+                                                    the pending flag
+SESSION write or block-ack result after a walk      The PPDU carries the MPDUs that the walk
+commit                                              admitted, in order
 SESSION table access and a block-ack result that    The access never waits for the result, so
 waits for a full completion queue                   that software can drain the queue; a read
                                                     shows the whole old or the whole new entry
+Window request, retransmission search or walk       The request is served first and the result
+commit, and a block-ack result that waits for its   goes on afterwards, with ``ba_ready`` low
+beats or for a full completion queue                meanwhile
 Block-ack result and sequence number assignment on  Cannot meet: a walk starts only without a
 one session                                         pending result, and a result for a session
-                                                    without a pending flag is dropped as stale
+                                                    without a pending flag is dropped as stale;
+                                                    a session whose result is being applied is
+                                                    not a candidate, also after an abort or a
+                                                    SESSION write cleared its pending flag
 Fetch write and stream read on one staging bank     The stream read goes first; the write waits
 TXOP start for a radio in reset                     Accepted, discarded and counted
 APB access to a core register during a core reset   Completes at once with PSLVERR
@@ -617,4 +650,6 @@ synchronization: an APB access to a core register within ten clk_apb cycles
 after ``rst_core_n`` rises may still complete with PSLVERR, and a TXOP start
 for a radio within ten clk_core cycles after that radio's reset rises may
 still be discarded and counted. PPDU_ABORT is set for every PPDU that ends
-with ``PFX_abort``, except one that a core reset ends.
+with ``PFX_abort``, except one that a core reset ends. It is set as the
+aborted last word enters the PHY FIFO, so a PPDU that a noc reset aborts and a
+PHY reset then loses sets it as well.

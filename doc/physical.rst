@@ -113,8 +113,8 @@ order records the inversions between ``scan_in`` and each flop.
 
 Reset synchronizer flops stay off the chains, because test mode holds their
 outputs released. No chain ends on the first stage of a synchronizer, so that
-stage drives only its second stage. The design has no clock gates, so every
-flop is clocked during shift.
+stage drives only its second stage. Every clock gate has ``scan_en`` as its
+test enable, so every flop is clocked during shift.
 
 Floorplan
 ---------
@@ -576,6 +576,8 @@ station radio copies, 128       4      clk_core  a station table write of the ra
                                                  word
 station quantum copies, 1,024   32     clk_core  a station table write of the
                                                  quantum word
+stream abort notice flags, 64   2      clk_core  the reset, a flag owed or a notice
+                                                 raised (release 1.3.1)
 ==============================  =====  ========  ====================================
 
 A macro keeps its own enable pins, so a gated macro reads and writes in the
@@ -600,7 +602,12 @@ group's flags. Banks whose enable would be a deep cone or whose load
 condition is high in most cycles stay free: the block-ack bitmap's read
 register and the staging capture load in every cycle. The tail-sequence
 table (768 flops) and the register block's command queue (1,024 flops) have
-shallow enables but are not gated in release 1.3.
+shallow enables but are not gated in release 1.3. The retransmission bitmaps
+of release 1.3.1's send contexts (3 x 1,024 flops) take the free clock: with
+a gate for each half of a 64-bit group, placed far from the tree's taps,
+their registers came so late that clk_core's skew reached 92.7 ps. The
+window manager's parked walk (43 flops) takes it too: behind two gates its
+light load put it first on the tree, and the skew reached 85.7 ps (run r29).
 
 Enable budget
 ~~~~~~~~~~~~~
@@ -629,7 +636,7 @@ which finds them by their master:
   pulls them, so a gate's registers may spread: the head capture of
   scheduler bank 1 spans about 67 by 80 um. Dealing a bank's registers out
   among its gates by location kept every gate within one cluster, but
-  eqcheck could then no longer prove the placed netlist equal to the RTL,
+  the equivalence checker could then no longer prove the placed netlist equal to the RTL,
   so the layout keeps the RTL's split (run r25). Instead the placement
   moves a gate's registers to within 15 um of the gate's centroid on either
   axis before the gate stands there; with the registers where their logic

@@ -34,8 +34,8 @@ The number of TIDs that the scheduler compares per cycle is the parameter
 ``SCHED_CANDIDATES`` (8, 16 or 32, default 16).
 
 Every SRAM and synchronizer sits behind a wrapper (``txagg_sram_*``,
-``txagg_sync`` and ``txagg_reset_sync``), described under Wrappers below. The
-design has no clock gates.
+``txagg_sync`` and ``txagg_reset_sync``), described under Wrappers below.
+Every clock gate is a ``txagg_clock_gate`` whose test enable is ``scan_en``.
 
 Unit interfaces
 ---------------
@@ -65,6 +65,11 @@ synchronized into clk_noc. Each PHY port takes its radio's reset and the core
 reset synchronized into its radio's clock, and the registers take the APB and
 core resets synchronized into clk_apb and clk_core.
 
+The clk_core side of each PHY port's end-token FIFO is reset with the core
+alone. A PHY reset therefore keeps the tokens of last beats that the PHY took
+before the reset acted in its own clock, and the stream counts those PPDUs as
+sent, so their sessions stay pending for their results.
+
 TXOP queue to scheduler
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -78,7 +83,8 @@ Scheduler to packer (grant)
 Signal             Width  Meaning
 =================  =====  ========================================================
 grant_valid        1      a winner, or no candidate
-grant_ready        1      packer idle
+grant_ready        1      packer idle, once the verdict of its last grant is
+                          given (its send contexts may still be busy)
 grant_empty        1      no candidate: the packer sends a zero-count header
 grant_radio        2      TXOP radio
 grant_airtime      16     TXOP airtime limit
@@ -89,12 +95,14 @@ grant_tail         12     tail sequence number
 grant_head         128    head descriptor entry
 =================  =====  ========================================================
 
-Packer to scheduler (verdict)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Packer to scheduler (verdict and room)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ================  =====  ==========================================================
 Signal            Width  Meaning
 ================  =====  ==========================================================
+radio_room[r]     3      the send context of radio r is free and the packer holds
+                         no grant of radio r
 verdict_valid     1      one pulse for each grant that was not empty
 verdict_kind      2      0 admitted, 1 nothing fits this TXOP (exclude and pass
                          again), 2 unfittable (flag), 3 descriptor error on the
@@ -104,6 +112,11 @@ verdict_bytes     24     PSDU length charged to the deficit
 head_write        1      write the head descriptor of verdict_tid
 head_data         128    descriptor at the TID's new next sequence number
 ================  =====  ==========================================================
+
+The scheduler takes a TXOP start from its queue only while the
+``radio_room`` bit of its radio is set, except a start that it discards. A
+grant therefore never waits for a PHY port, and the scheduler waits for the
+packer no longer than one walk.
 
 Packer and window manager
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -117,7 +130,7 @@ win_rsp_valid        1      w>p  one cycle or more later
 win_rsp_start        12     w>p  window start
 win_rsp_next         12     w>p  next sequence number
 win_rsp_size         11     w>p  window size (64 to 1,024)
-retx_req_valid       1      p>w  find the next unacknowledged SN
+retx_req_valid       1      p>w  find the next unacknowledged SN, during a walk
 retx_req_session     6      p>w
 retx_req_from        12     p>w  search from this SN
 retx_rsp_valid       1      w>p
@@ -129,7 +142,15 @@ commit_next          12     p>w  new next SN; [old next, commit_next) are sent n
 ===================  =====  ===  =====================================================
 
 A commit sets the session's pending flag, also when only retransmissions were
-admitted.
+admitted. The packer asks nothing about a PPDU after its commit, because the
+send context keeps the MPDUs that the walk admitted.
+
+The window manager serves these requests and the block-ack results in one
+engine, one operation at a time. A result that waits for its beats or for the
+completion queue is parked as soon as a commit or request of the packer
+waits, and it resumes once they are served. The packer therefore never waits
+for the completion queue, and neither do the table accesses that wait for the
+packer and the scheduler.
 
 Packer and fetcher
 ~~~~~~~~~~~~~~~~~~
@@ -144,14 +165,24 @@ walk_beats          5      p>f  1 to 16, never crossing a 256-byte boundary
 desc_valid          1      f>p  one descriptor beat, in order
 desc_data           128    f>p
 desc_error          1      f>p  the beat returned SLVERR or DECERR
-mpdu_valid          1      p>f  an admitted MPDU, in PPDU order
-mpdu_ready          1      f>p
-mpdu_radio          2      p>f
-mpdu_desc_addr      36     p>f  its descriptor's address bits 39:4
-mpdu_sn             12     p>f
-mpdu_tid            9      p>f  the MPDU's TID index, for ERROR_INFO
-mpdu_last           1      p>f  last MPDU of the PPDU
+mpdu_valid[r]       3      p>f  an admitted MPDU of radio r, in PPDU order
+mpdu_ready[r]       3      f>p
+mpdu_desc_addr[r]   36x3   p>f  its descriptor's address bits 39:4
+mpdu_sn[r]          12x3   p>f
+mpdu_tid[r]         9x3    p>f  the MPDU's TID index, for ERROR_INFO
+mpdu_last[r]        3      p>f  last MPDU of the PPDU
 ==================  =====  ===  ====================================================
+
+Each radio has a send context in the packer (``txagg_pack_send``). It holds
+the PPDU's header word, its new MPDUs as the first sequence number and a
+count, and its retransmissions as a bitmap of 1,024 bits from the window
+start. Each retransmission is marked in the bitmap as the walk admits it, and
+the rest is loaded with the verdict, or at once for an empty grant. The
+context offers the header to the stream and then gives one MPDU command a
+cycle on its radio's port, retransmissions first, while the packer takes the
+next grant. A radio whose fetch command queue is full holds neither another
+radio nor the packer, but a start of a radio without room holds the starts
+behind it, since starts are served in order.
 
 Packer to framing stream (PPDU header)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -160,11 +191,14 @@ Packer to framing stream (PPDU header)
 Signal             Width  Meaning
 =================  =====  ===================================================
 ppdu_valid         1      a PPDU, sent before its first MPDU command
-ppdu_ready         1
+ppdu_ready         1      for the radio offered
 ppdu_radio         2
 ppdu_header        128    the header word as sent on the PHY port
-ppdu_session       6      for the abort notice
+ppdu_session       6      for the abort notice, 0 with an MPDU count of 0
 =================  =====  ===================================================
+
+The send contexts that hold a header are offered in turn, another one in
+each cycle while several wait.
 
 The fetcher watches this transfer. It takes ``ppdu_valid``, ``ppdu_ready``,
 ``ppdu_radio`` and, as ``ppdu_count``, the header's MPDU count in bits 39:32.
@@ -224,24 +258,36 @@ fifo_first[r]      3        x>p  header word
 fifo_last[r]       3        x>p  last word of the PPDU
 fifo_abort[r]      3        x>p  with last: the PPDU is void
 fifo_free[r]       7x3      p>x  free entries as the core side counts them
-fifo_done[r]       3        p>x  a PPDU of radio r ended on its PHY port
+fifo_done[r]       3        p>x  end token, a PPDU of radio r ended on its PHY port
+port_stopped[r]    3        p>x  radio r's beat logic is in its PHY reset
 =================  =======  ===  =================================================
+
+A port gives an end token for each last beat that the PHY takes, except the
+last beat of the PPDU that was on the port when a core reset came, because
+the core no longer holds that PPDU. ``port_stopped`` is the radio's reset
+brought into clk_core one flop later than the token pointer, so once it is
+high no token of the PHY reset is still on its way. Only then does the stream
+drop the PPDUs left in a PHY reset.
 
 Window manager to scheduler
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``session_active[63:0]``, ``session_pending[63:0]``, ``session_unacked[63:0]``
-(the window start differs from the next sequence number) and
-``session_next[767:0]`` (twelve bits a session) are the window manager's
-registers, read by the scheduler to keep each TID's eligibility. The
-scheduler also snoops STATION writes on the table bus for each station's radio
-and quantum.
+``session_active[63:0]``, ``session_pending[63:0]`` (the pending flag, or the
+session's block-ack result is in the engine), ``session_unacked[63:0]`` (the
+window start differs from the next sequence number) and
+``session_next[767:0]`` (twelve bits a session) come from the window
+manager's registers and are read by the scheduler to keep each TID's
+eligibility. The scheduler also snoops STATION writes on the table bus for
+each station's radio and quantum.
 
 Framing stream to window manager
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``abort_valid`` and ``abort_session`` clear a session's pending flag when its
-PPDU ends aborted or is lost to a reset.
+PPDU ends aborted or is lost to a reset. Only a PPDU with MPDUs gives a
+notice. The stream keeps one notice flag for each session and sends the
+lowest session flagged, one notice a cycle, so notices of several PPDUs in
+one cycle are all sent.
 
 Registers and the core units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -267,7 +313,15 @@ station_write       1      a STATION entry was written (ends unfittable flags)
 station_index       6
 ==================  =====  ==============================================================
 
-Events into the registers' core side are one-cycle pulses.
+The scheduler serves a TID_STATE or HEAD access while it is idle, before it
+takes a waiting TXOP start, and before it passes again after an excluded
+winner. An access therefore waits at most for the pass in progress, the walk
+of its winner and the correction of the winner's entry, whatever the PHY
+ports do.
+
+Events into the registers' core side are one-cycle pulses. ``event_abort``
+pulses for each aborted word that the stream writes to a PHY FIFO, so the
+PPDUs that a PHY reset loses do not raise it.
 
 ======================================  ==========  ==============================
 Signal at the registers                 From        Register
@@ -383,6 +437,24 @@ u_phy2     fakeregfile_64x64   2
 total                          21
 =========  ==================  =====
 
+Synthesis of the current sources gives about 118,700 cells, 38,533 of them
+registers, as an estimate before scan insertion and layout. The units whose
+registers differ from the table above hold about these:
+
+=========================  ====================  ==================================================
+Unit                       Registers (estimate)  Registers beyond the table above
+=========================  ====================  ==================================================
+u_pack                     4,530                 three send contexts of about 1,230, each with a
+                                                 retransmission bitmap of 1,024 on the free
+                                                 clock
+u_window                   4,095                 the walk of a parked result (43), loaded in
+                                                 PARK, and two flags
+u_frame                    2,230                 one abort notice flag for each session (64, in
+                                                 place of 42) behind two clock gates of 32
+u_phy6, u_phy5, u_phy2     823 each              ``stale_q``, and ``port_stopped`` with its
+                                                 synchronizer
+=========================  ====================  ==================================================
+
 RTL freeze
 ----------
 
@@ -440,6 +512,37 @@ L2      The window sessions, the scheduler's head and state capture     every lo
         register of its own.
 L3      ``scan_en`` is the test enable of every gate, so that every     the scan shift simulation
         flop and macro is clocked while the chains shift.               of the routed netlist
+======  ==============================================================  ===========================
+
+Release 1.3.1 repairs release 1.3 at its ports. It leaves ``rtl/`` and the
+earlier patches as released and carries its change in ``eco/ports_rtl.patch``,
+applied after ``eco/lp_rtl.patch``, and its bench runs in
+``eco/ports_tests.patch``:
+
+======  ==============================================================  ===========================
+Row     Change                                                          Bench run
+======  ==============================================================  ===========================
+Q1      Each radio has a send context in the packer that keeps a PPDU   stall_tables
+        from its verdict to its last MPDU command. The scheduler takes
+        a start only while its radio has room, and serves TID_STATE
+        and HEAD accesses between passes, so no PHY port holds a table
+        access, nor a start of another radio unless a start of its own
+        radio is ahead in the queue.
+Q2      A block-ack result that waits for its beats or for the          cq_full_write
+        completion queue is parked while a request, search or commit
+        of the packer is served.
+Q3      The stream keeps one abort notice flag for each session, so no  phy_queued
+        notice is lost.
+Q4      Only a header with MPDUs gives an abort notice.                 phy_empty
+Q5      PPDU_ABORT follows the aborted words written to a PHY FIFO,     phy_no_abort
+        not the notices.
+Q6      End tokens of last beats taken before a PHY reset acts still    phy_last_beat
+        reach the core, and the stream drops the PPDUs left only once
+        ``port_stopped`` is high.
+Q7      The last beat of a PPDU that was on the port when a core reset  held_core_phy
+        came writes no end token.
+Q8      The walk marks each admitted retransmission in the send         session_reopen
+        context, so the window manager is not asked after the commit.
 ======  ==============================================================  ===========================
 
 .. include:: physical.rst

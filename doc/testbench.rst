@@ -36,7 +36,8 @@ tb/files.f                 the bench's sources in compile order
 The RTL and the SRAM models in ``tb/macros`` go ahead of ``tb/files.f``. The bench is built with
 ``verilator --binary --timing`` and a timescale of 1ns/1ps, and runs as
 well in the simulator (``tools/`` gives its command). It uses no DPI, writes
-no file, overrides no parameter and does not reach inside ``dut``.
+no file and overrides no parameter. It reads the parameter SCHED_CANDIDATES
+of ``dut`` for the timing bounds and does not reach inside it otherwise.
 
 Host memory is a sparse array of 16-byte words. Each TID has its ring at
 ``0x80_0000_0000 + TID x 64 KB``. Payloads are laid out from
@@ -109,6 +110,8 @@ TXOP and block-ack ports        no transfer during a core reset, no TXOP
                                 taken while CONTROL.ENABLE is 0
 APB                             ``pready`` and ``irq`` low in an APB reset,
                                 no access longer than 400 clk_apb cycles
+                                (2,000 in the stall_tables and
+                                cq_full_write runs)
 Completion queue                drained every 250 ns, each entry against the
                                 model in order, all entries read by the end
 Run end                         no expected PPDU left, BA_STALE_COUNT,
@@ -326,10 +329,161 @@ Plusargs              What the run checks                           Findings
                       and issued the next TXOP. The held beat, one
                       aborted last beat of data 0 and then the
                       whole next PPDU must follow.
++test=stall_tables    Radio 0 admits 24 MPDUs of 400 to 700 bytes   R1
++seed=13              for a TXOP of airtime 65,535, and its port
+                      takes the first beat and then holds
+                      ``ready`` low. A radio 2 TXOP start for six
+                      MPDUs and a TABLE_COMMAND read of TID_STATE
+                      300 follow. The read must return the entry
+                      as written within the table bound T_table.
+                      Radio 2's first walk address must be
+                      offered within T_walk, and its first beat
+                      within T_beat, of the later of the start's
+                      acceptance and the last walk beat before
+                      that address. The port then takes every
+                      beat, and both PPDUs are compared.
++test=cq_full_write   Session 6 sends 100 MPDUs on radio 2 and      none
++seed=14              session 7 four, and the completion queue is
+                      not drained. A result that acknowledges
+                      every other MPDU of session 6 (50 runs)
+                      fills the queue, and the result of session 7
+                      follows it. A TXOP start on radio 1 whose
+                      winner is session 9 is issued, and then a
+                      TID_STATE write of an unrelated TID, which
+                      must complete within T_table. The queue is
+                      then drained, its 51 entries are checked,
+                      the written entry is read back, and the
+                      session 9 PPDU must follow.
++test=phy_queued      Three TXOP starts on radio 1 for TIDs of BE,  none
++seed=15              VI and VO on sessions 0, 1 and 2, while the
+                      port holds ``ready`` low, so that one PPDU
+                      waits at the port, one in the stream and one
+                      in the packer. rst_phy5_n is then held for
+                      50 to 150 ns. Every session must read
+                      pending 0, and each TID must send its MPDUs
+                      again in the next PPDU of its access
+                      category.
++test=phy_empty       Radio 2 holds a PPDU of session 0 (three      none
++seed=16              MPDUs) at a port that is not ready, with two
+                      PPDUs without a candidate behind it. A
+                      radio 1 TXOP start without a candidate is
+                      followed, 20 clk_core cycles after its
+                      acceptance, by a 100 ns rst_phy5_n.
+                      SESSION 0 must still read pending 1, and the
+                      result of its PPDU must then be applied and
+                      not counted as stale. The radio 1 start may
+                      also be discarded and counted.
++test=phy_no_abort    With IRQ_STATUS cleared and IRQ_ENABLE 0x40,  none
++seed=17              rst_phy6_n is held for 100 ns while a
+                      radio 2 PPDU waits at a port that is not
+                      ready. PPDU_ABORT must stay 0 and ``irq``
+                      low, and the MPDUs must go out in the next
+                      PPDU.
++test=phy_last_beat   Up to twelve rounds of one PPDU of three      none
++seed=18              MPDUs, on the three radios in turn and each
+                      on a session of its own. The radio's reset
+                      falls 0.7 to 0.8 ns after the edge that took
+                      the PPDU's last beat and is held for 80 ns.
+                      The session must read pending 1 afterwards,
+                      and a result that acknowledges the three
+                      MPDUs must retire them. The rounds stop at
+                      the first one that finds the flag clear.
++test=held_core_phy   The radio 0 port takes five words of a PPDU   none
++seed=19              and holds the next beat through a 100 ns
+                      rst_core_n, and takes beats again 1 us after
+                      the reset, so that the held beat and the
+                      aborted last beat follow it. Software starts
+                      again, and a PPDU of session 0 is then held
+                      at the port through a 100 ns rst_phy2_n.
+                      Session 0 must read pending 0, and its MPDUs
+                      must go out again.
++test=session_reopen  Session 11 (TID 7 of station 2 on radio 2,    none
++seed=20              window code 4) sends 40 MPDUs of 600 to
+                      1,500 bytes, and a result without block-ack
+                      leaves them unacknowledged. The next PPDU
+                      admits the same 40. Once its first beat is
+                      offered at a port that is not ready,
+                      SESSION 11 is opened at the TID's tail, and
+                      the port then takes half of the beats. Every
+                      subframe of both PPDUs is parsed, and its
+                      sequence number, length, payload and FCS are
+                      checked against the admitted MPDUs.
+                      SESSION 11 must then read as opened.
++test=phy_end_tokens  Radio 2 and then radio 0 each send one PPDU   none
++seed=21              of two 100-byte MPDUs to its end. A BE PPDU
+                      is then held at a port that keeps ``ready``
+                      low, with a VI PPDU of another session
+                      behind it in the PHY FIFO, and the radio's
+                      reset is held for 100 ns. Both sessions must
+                      read pending 0 within 20 us of the release,
+                      and each TID must send the same MPDUs again
+                      in its next PPDU. The result of a later BK
+                      PPDU must then be applied, with
+                      BA_STALE_COUNT unchanged. A second round on
+                      each radio sends five PPDUs before the
+                      reset, so that the radio's count of ended
+                      PPDUs is 1 and then 9 at its resets, never a
+                      multiple of 8.
++test=noc_doomed      Not in the sign-off's list, and fails: a        none
+                      listed miss. On radio 1, whose port holds
+                      ready low, PPDU A (TID 420) waits for data
+                      when a 100 ns rst_noc_n comes, and a start
+                      for TID 422 follows the reset. When ready
+                      returns, A ends aborted only after it has
+                      sent TID 422's staged bytes, or ends
+                      normally carrying them, and TID 422's PPDU
+                      is then short of its data or never ends.
 ====================  ============================================  ==========
 
 A run is repeated exactly from its ``+seed`` (1 when none is given); the
 bench draws from its own generator, not from ``$urandom``.
+
+Timing bounds
+-------------
+
+The stall_tables and cq_full_write runs check the waits that
+``interface.rst`` states for table accesses and TXOP starts. The top records
+the edge that first shows each walk address (ID 3) on the AXI port and the
+edge of each walk beat taken, and the APB master records each transfer's
+setup phase and completion. The bounds use SCHED_CANDIDATES (C) as read from
+``dut`` and the clock periods as simulated, which the simulator rounds to
+10 ps (clk_core 0.94 ns for 0.941176 ns, clk_noc 1.26 ns).
+
+=======  ==================================================  =====================
+Bound    Value                                               From
+=======  ==================================================  =====================
+T_table  8 clk_apb + (3 x 512 / C + 40) clk_core             the later of the
+         + 1 clk_apb                                         setup phase and the
+                                                             last walk beat
+                                                             before completion
+T_walk   (3 x 512 / C + 40) + (512 / C + 8)                  the later of the
+         + (512 / C + R + 6) + 11 clk_core + 5 clk_noc       start's acceptance
+                                                             and the last walk
+                                                             beat before the
+                                                             walk address
+T_beat   T_walk + 13 x 40 clk_noc                            as T_walk
+=======  ==================================================  =====================
+
+The extra clk_apb period of T_table allows for the completion being seen at
+a clk_apb edge. T_walk is the interface's bound for taking a start from the
+queue, with one table access served meanwhile, followed by the start's own
+pass to its grant (R = ceil(log2(C) / 2) tree stages), the packer's 11
+cycles to the walk, and five clk_noc cycles through the walk's command FIFO,
+the AR register and the bench's sampling edge. It assumes that no other ID
+waits on the address channel, which holds in stall_tables because radio 0's
+fetch is stalled. T_beat adds the PPDU's 13 bursts (its walk, six descriptor
+re-reads and six payload bursts) one after another, each returned within the
+interface's 40 clk_noc cycles of its address. Because these overlap in the
+block, the sum also covers the crossings and the framing stream. The first
+beat is taken when ``valid`` and ``first`` are seen, whatever ``ready`` does.
+
+=======  ===========  ==============  ==============
+Bound    C            0.8 ns          0.941176 ns
+=======  ===========  ==============  ==============
+T_table  16           153.8 ns        172.8 ns
+T_walk   16           187.9 ns        219.7 ns
+T_beat   16           843.1 ns        874.9 ns
+=======  ===========  ==============  ==============
 
 Interpretations
 ---------------
@@ -364,29 +518,34 @@ The locked bench checks release 1.3 at its ports, and after ``rst_core_n``
 its software opens every session again, so a gate that kept a session's
 state through the reset would not show. The lockstep runs of
 ``tests/shadow`` (``make lp-shadow``) therefore simulate the gated sources
-beside release 1.1's ungated ones, both with their module names prefixed,
-under a wrapper named ``txagg`` that drives the gated copy's outputs and
-feeds both copies the same inputs. Half a picosecond after every edge of
-every clock the wrapper compares all outputs, and every register (every
-``*_q`` signal, every target of a nonblocking assignment and every output)
-of each module that holds a ``txagg_clock_gate``, found by a script that
-reads the gated sources: 83 signals in 19 instances. The gated copies that
-are registers of their own inside generate blocks (the station copies and
-the capture registers) are compared through the arrays that they drive,
+beside a reference without release 1.3's gates, both with their module names
+prefixed, under a wrapper named ``txagg`` that drives the gated copy's
+outputs and feeds both copies the same inputs. The reference is made from the
+committed patches with ``eco/lp_rtl.patch`` taken back
+(``tests/shadow/reference_sources.py``), so it holds release 1.3.1's port
+repairs and no fault planted in the gated copy. The two notice gates that the
+repairs add stay in both copies, with the kit's model of the gate cell, so
+the runs do not judge them. Half a picosecond after every edge of every
+clock the wrapper compares all outputs, and every register (every ``*_q``
+signal, every target of a nonblocking assignment and every output) of each
+module that holds a ``txagg_clock_gate``, found by a script that reads the
+gated sources: 296 signals in 21 instances. The gated copies that are
+registers of their own inside generate blocks (the station copies and the
+capture registers) are compared through the arrays that they drive,
 ``station_radio_q``, ``station_quantum_q``, ``head_capture_q`` and
-``state_capture_q``. A difference prints
-``SHADOW MISMATCH`` with the time, the signal and both values.
+``state_capture_q``. A difference prints ``SHADOW MISMATCH`` with the time,
+the signal and both values.
 
-The runs are every run of the locked bench, and six of the project's own on
-the workload, each asserting one reset alone (``rst_core_n``, ``rst_noc_n``,
+The runs are every run of the bench, and six of the project's own on the
+workload, each asserting one reset alone (``rst_core_n``, ``rst_noc_n``,
 each PHY reset, ``rst_apb_n``) on both copies at 8,000 ns, in mid-traffic
 with the gated banks loaded. The bench does not expect these resets, so
 only the comparison is judged in them. A gate whose enable leaves out the
 core reset (``tests/cases/fault_gate_without_reset.patch``) passes every
-locked run and fails three lockstep runs, first on
-``u_window.u_sessions.active``; a summary ring gated on its own
+locked run and fails four lockstep runs, first on
+``u_window.session_active``; a summary ring gated on its own
 (``tests/cases/fault_ring_gated.patch``) fails the locked workload run and
-every lockstep run. SRAM contents are compared through the wrappers' read
+the lockstep runs. SRAM contents are compared through the wrappers' read
 data only.
 
 Surviving mutants

@@ -32,13 +32,12 @@ walk_beats           5      in   1 to 16
 desc_valid           1      out  one walk beat, in the order returned
 desc_data            128    out
 desc_error           1      out  the beat returned SLVERR or DECERR
-mpdu_valid           1      in   an admitted MPDU, in PPDU order
-mpdu_ready           1      out
-mpdu_radio           2      in   radio 3 is taken and dropped
-mpdu_desc_addr       36     in   its descriptor's address bits 39:4
-mpdu_sn              12     in
-mpdu_tid             9      in   for ERROR_INFO
-mpdu_last            1      in   last MPDU of the PPDU
+mpdu_valid           3      in   an admitted MPDU of radio r, in PPDU order
+mpdu_ready           3      out
+mpdu_desc_addr       36x3   in   its descriptor's address bits 39:4
+mpdu_sn              12x3   in
+mpdu_tid             9x3    in   for ERROR_INFO
+mpdu_last            3      in   last MPDU of the PPDU
 ppdu_valid           1      in   header transfer from the packer to the stream
 ppdu_ready           1      in   (watched only)
 ppdu_radio           2      in
@@ -76,7 +75,9 @@ Radio  Staging words   Region          Entries
 2      512             0 to 511        16
 =====  ==============  ==============  =======
 
-An MPDU command enters a four-entry queue. From its head the radio reads the
+Each radio has its own MPDU command port from its send context in the packer,
+so a radio whose queue is full holds no other radio. An MPDU command enters a
+four-entry queue. From its head the radio reads the
 descriptor again as a one-beat burst and gives the MPDU an entry, which holds
 its sequence number, TID, last flag, and later its length, payload address
 and error flag. Entries are used in order through five pointers: allocated,

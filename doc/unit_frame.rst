@@ -67,7 +67,8 @@ The stream has the ports of the plan, except that it counts readable words
 from ``written`` instead of the fetcher's ``staged``, ``release[r]`` is named
 ``release_words`` because ``release`` is a keyword, and it takes
 ``control_smpdu`` (CONTROL.SMPDU) from the registers, an input that release
-1.0 does not have.
+1.0 does not have. It also takes ``port_stopped[r]`` from each PHY port (PHY
+resets, below) and ``test_enable`` for the clock gate of its notice flags.
 
 Each context also holds an S-MPDU flag, ``single``. It is loaded in the cycle
 in which the round robin grants the context's header word, with 1 when
@@ -178,9 +179,65 @@ radio's staging state, because the fetcher returns its pointers to the region
 base in both. A PPDU that is in progress or waiting for its header word during
 a noc reset ends at the first word that misses its data, also after the reset
 has ended, and that word is EOF padding with ``fifo_last`` and ``fifo_abort``.
-Words of a radio in PHY reset are not written. Each PPDU that ends aborted or is lost
-to a PHY reset, started or still waiting for its header word, gives one
-``abort_valid`` with its session and one ``event_abort``.
+Words of a radio in PHY reset are not written.
+
+``event_abort`` pulses once for each word written to a PHY FIFO with
+``fifo_abort``, which is once for each PPDU that the stream ends aborted. A
+PHY reset never raises it, because the PPDUs that it loses get no aborted word.
+
+Abort notices
+-------------
+
+The window manager clears a session's pending flag on ``abort_valid`` with
+``abort_session``. A notice is given for each PPDU with MPDUs that ends
+aborted or is lost to a PHY reset. A PPDU with an MPDU count of zero carries
+no session and gives none. Each context raises notices from two sources:
+
+======  =====================================================================
+Source  Notices
+======  =====================================================================
+0       the aborted word of a PPDU, and each PPDU dropped from the started
+        list in a PHY reset
+1       the PPDU in the header slot as the PHY reset comes, and each header
+        that the packer loads while the reset lasts
+======  =====================================================================
+
+The six sources can raise up to six notices in one cycle, and a source can
+raise one in every cycle. The stream keeps one flag for each of the 64
+sessions and sends the lowest session flagged, one notice a cycle, two cycles
+after the source raised it at the earliest. Two notices of one session, which
+a SESSION write that opens the session again can make possible, fall on one
+flag, and the one notice clears the pending flag as both would. The flags sit
+behind two clock gates of 32 flags, open while any flag or source is set and
+during the core reset.
+
+PHY resets
+----------
+
+Each context keeps its started list, the PPDUs from their header word to
+their end at the port, four at most, with their sessions and whether they
+carry MPDUs. The header word is not taken while the list is full. Each
+``fifo_done`` pulse of the radio's port removes the oldest entry.
+
+The PHY can still take beats until the reset acts in its own domain, two to
+three radio cycles after the reset falls, while clk_core sees the reset after
+two to three of its own cycles. A PPDU whose last beat is taken in those
+cycles has ended, and its result must find the session pending. The context
+therefore keeps removing entries on ``fifo_done`` during the reset, and drops
+the entries left only once ``port_stopped`` is high and ``fifo_done`` is low.
+``port_stopped`` rises one clk_core cycle after the port's end token of a
+beat taken at the same radio edge could arrive, so no token is left behind
+it. The entries left are dropped one a cycle, and each with MPDUs gives a
+notice.
+
+The drops end at most three radio cycles and eight clk_core cycles after the
+reset falls, 18.75 + 8 x 0.941 = 26.3 ns for radio 0, well inside the 50 ns
+that a reset is held. The notices do not depend on the reset and may follow
+after it.
+
+The header slot is cleared as clk_core sees the reset, and its PPDU is lost.
+Headers that the packer loads during the reset are taken and dropped in the
+same cycle.
 
 The queue of errored ends holds four entries for each radio. While it is
 full, ``error_full[r]`` holds the fetcher's staging write of the next errored

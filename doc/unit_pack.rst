@@ -5,10 +5,12 @@ The packer ``txagg_pack`` turns a grant into a PPDU. It reads the station's
 rate and byte limit and the session's window, walks the TID's descriptors
 over AXI through the fetcher, and admits MPDUs while the PPDU stays within
 the limits of the interface specification. Only when the walk is over, and
-the PSDU length is known, does it commit the window, answer the scheduler,
-send the PPDU header to the framing stream and hand the admitted MPDUs to the
-fetcher, whose payload fetch starts from those commands. It also owns the
-STATION table. It runs on clk_core with the synchronous reset ``rst_n``.
+the PSDU length is known, does it commit the window, answer the scheduler and
+hand the PPDU to the send context of its radio. The context passes the header
+to the framing stream and the admitted MPDUs to the fetcher, whose payload
+fetch starts from those commands, while the packer takes the next grant. The
+packer also owns the STATION table. It runs on clk_core with the synchronous
+reset ``rst_n``.
 
 Ports
 -----
@@ -57,12 +59,14 @@ walk_beats         5      out
 desc_valid         1      in
 desc_data          128    in
 desc_error         1      in
-mpdu_valid         1      out
-mpdu_ready         1      in
-mpdu_radio         2      out
-mpdu_desc_addr     36     out
-mpdu_sn            12     out
-mpdu_last          1      out
+mpdu_valid         3      out  one command port for each radio
+mpdu_ready         3      in
+mpdu_desc_addr     36x3   out
+mpdu_sn            12x3   out
+mpdu_tid           9x3    out
+mpdu_last          3      out
+radio_room         3      out  the packer can take a PPDU of radio r, to the
+                               scheduler
 ppdu_valid         1      out  framing stream
 ppdu_ready         1      in
 ppdu_radio         2      out
@@ -85,9 +89,9 @@ descriptor re-reads, so the top merges the two sources.
 Setup
 -----
 
-A grant is taken while the packer is idle. An empty grant sends a header word
-with an MPDU count of zero, a PSDU length of zero and the TXOP's airtime, with
-station, TID and session 0, and gives no verdict. For any other grant the
+A grant is taken while the packer is idle. An empty grant hands the radio's
+send context a header word with an MPDU count of zero, a PSDU length of zero
+and the TXOP's airtime, with station, TID and session 0, and gives no verdict. For any other grant the
 packer reads word 0 of the station's STATION entry and asks the window
 manager for the session's window in the same cycle.
 
@@ -171,21 +175,22 @@ Results
 -------
 
 When the walk admitted nothing, the verdict is sent and the packer is idle
-again. Otherwise the packer, one step after another:
+again. Otherwise the packer commits the window with ``commit_next`` equal to
+the old next sequence number plus the new MPDUs admitted, and in the next
+cycle sends the verdict with kind 0 and the PSDU length and loads the radio's
+send context. The commit goes ahead of the header, so that an abort of the
+PPDU always finds the session's pending flag set.
 
-#. commits the window with ``commit_next`` equal to the old next sequence
-   number plus the new MPDUs admitted,
-#. sends the verdict with kind 0 and the PSDU length,
-#. sends the header word (PSDU length, MPDU count, station, TID, airtime),
-#. sends one MPDU command for each admitted MPDU, retransmissions first, with
-   ``mpdu_last`` on the last.
-
-The commit goes ahead of the header, so that an abort of the PPDU always finds
-the session's pending flag set. The sequence numbers of the retransmissions
-are not kept. The packer finds them again with the same searches of the window
-manager, which gives the same numbers as long as no block-ack result for the
-session and no SESSION write arrives between the commit and the last MPDU
-command.
+The context receives the admitted MPDUs exactly, and the window manager is
+not asked about them again, so a block-ack result or a SESSION write that
+arrives after the commit changes nothing in the PPDU. New MPDUs are given as
+the first sequence number and the count. Each retransmission is marked during
+the walk, as it is admitted, in the context's bitmap of 1,024 bits, at its
+distance from the window start. The retransmissions lie in the window, which
+holds at most 1,024 sequence numbers, and a PPDU has fewer than 256 MPDUs, so
+a list of their sequence numbers would need about three times the flip-flops.
+The mark is registered once before it reaches the bitmap, which keeps the
+subtraction and the decode in separate cycles.
 
 The head descriptor is the first new descriptor that was read and not
 admitted, which is the descriptor at the new next sequence number.
@@ -195,6 +200,42 @@ admitted but the next descriptor was not read, with ``head_data`` zero. The
 packer reads every descriptor over AXI and does not take the descriptor from
 ``grant_head``, because a HEAD entry is not invalidated when a session is
 opened again with another start sequence number.
+
+Send contexts
+-------------
+
+Each radio has one send context (``txagg_pack_send``). A context is free, holds
+a header, or sends commands.
+
+======  ==================================================================
+State   Work
+======  ==================================================================
+FREE    ``radio_room`` is high unless the packer holds a grant of the radio
+HEADER  the header word and session are offered to the framing stream
+SEND    one MPDU command a cycle while ``mpdu_ready``, retransmissions
+        first, with ``mpdu_last`` on the last
+======  ==================================================================
+
+The stream's ``ppdu_ready`` follows the radio offered, so the contexts that
+hold a header take turns on the port, starting after the radio served last.
+A context leaves HEADER when its header is taken, for FREE when the MPDU count
+is zero. Because the scheduler takes a TXOP start only while its radio has
+room, the packer never waits for a context, and it never waits for a PHY port.
+
+The bitmap is 16 groups of 64 bits on the free clock, each loaded by a mark
+in the group, by a shift and by the reset, which clears it. In SEND,
+when the 64-bit work word is empty, group 0 moves into it and every other
+group moves down one place, with zeros into group 15, so no group needs a read
+multiplexer and the bitmap is empty again when the last retransmission is
+sent. A command takes the lowest bit left in the work word and adds its place
+to the window start. An empty group costs one cycle, so the retransmissions of
+a PPDU take at most 16 more cycles than their count. Each context holds about
+1,230 flip-flops, 1,024 of them in the bitmap.
+
+A core reset frees every context and clears its bitmap. The other resets do
+not stop a context. For a PPDU that such a reset loses, the stream drops the
+header and the fetcher takes and drops the commands (``unit_fetch.rst``), so
+the context runs to its end as usual.
 
 Station table
 -------------

@@ -31,6 +31,7 @@ fifo_last        3      in   last word of the PPDU
 fifo_abort       3      in   with fifo_last, the PPDU is void
 fifo_free        7      out  free FIFO entries as the write side counts them
 fifo_done        1      out  one cycle for each PPDU that ended on the port
+port_stopped     1      out  the beat logic is in the radio's reset, in clk_core
 phy_clk          1      in   the radio's clock
 phy_rst_n        1      in   the radio's reset, synchronized into phy_clk
 phy_core_rst_n   1      in   core reset, synchronized into phy_clk
@@ -76,7 +77,9 @@ Every beat with ``phy_last`` that is accepted, aborted or not, writes a token
 into a four-entry ``txagg_async_fifo`` back to clk_core, which pulses
 ``fifo_done``. The stream keeps each PPDU, with its session, from its header
 word until this pulse, so that a PHY reset can report the PPDUs that it
-loses, including those whose words are all in the FIFO.
+loses, including those whose words are all in the FIFO. The one exception is
+the PPDU that was on the port when a core reset came (Resets), which the core
+no longer holds.
 
 =====  ========  ==================================================================
 Step   Clock     Work
@@ -97,11 +100,27 @@ The FIFO's write side is held in reset while the core or the radio's PHY
 domain is in reset, as seen in clk_core. Its read side is held in reset while
 either is in reset as seen in phy_clk. Both sides therefore reset together,
 and the words in the FIFO are dropped. While the write side is in reset,
-``fifo_free`` is 0. The token FIFO resets in the same way.
+``fifo_free`` is 0.
 
 The beat logic is reset only by ``phy_rst_n``, so in a PHY reset ``phy_valid``
 is low from the edge at which the synchronized reset falls, and the port
-starts again with an empty FIFO. A core reset leaves the beat logic running.
+starts again with an empty FIFO. Until that edge the PHY can still accept
+beats, also the last beat of a PPDU.
+
+The token FIFO's write side is held in reset like the PHY FIFO's read side,
+but its read side only with the core. A PHY reset therefore keeps the tokens
+already written, and the core still takes those of the last beats accepted
+before the reset acted in phy_clk. A core reset clears them.
+
+``port_stopped`` is ``phy_rst_n`` inverted, taken through a ``txagg_sync``
+into clk_core and one more flop. When a beat is accepted at the radio edge at
+which ``phy_rst_n`` falls, its token pointer and the reset change together,
+and the two synchronizers can resolve them a cycle apart. The extra flop lets
+the pointer arrive first, so once ``port_stopped`` is high no token of the
+current PHY reset is still on its way. The stream waits for it before it
+drops the PPDUs left.
+
+A core reset leaves the beat logic running.
 A beat already on the port stays there until it is accepted, the rest of its
 word is dropped, and if the PPDU has not ended, one beat with ``phy_last`` and
 ``phy_abort`` high and zero data follows and waits for ``phy_ready`` as usual.
@@ -113,10 +132,17 @@ it also holds when the core reset ends first, as it does when the PHY keeps
 port then sent the rest of the held word after the reset and never ended the
 PPDU.
 
+A PPDU that is on the port (a beat taken or a word held) when the core reset
+is seen in phy_clk is marked in ``stale_q`` until its last beat is accepted.
+That beat writes no token, because the core has started nothing on the radio
+since its reset and a token would remove an entry that the stream does not
+have.
+
 =========  ==========================================================================
 Reset      Effect on the port
 =========  ==========================================================================
-core       FIFO emptied, ``fifo_free`` 0, a PPDU in progress ends with an
-           aborted last beat
-phyN       FIFO emptied, beat logic cleared, ``phy_valid`` low
+core       FIFO and token FIFO emptied, ``fifo_free`` 0, a PPDU in
+           progress ends with an aborted last beat and no token
+phyN       FIFO emptied, beat logic cleared, ``phy_valid`` low, tokens
+           already written kept, ``port_stopped`` high
 =========  ==========================================================================

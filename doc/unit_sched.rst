@@ -25,6 +25,7 @@ txop_ac            2      in
 txop_airtime       16     in
 grant_valid        1      out  grant to the packer
 grant_ready        1      in
+radio_room         3      in   the packer can take a PPDU of radio r
 grant_empty        1      out  no candidate
 grant_radio        2      out
 grant_airtime      16     out
@@ -138,9 +139,11 @@ winner is then excluded.
 Kind         Action
 ===========  ============================================================
 0            the TXOP ends
-1 and 3      the winner is excluded, and the scheduler passes again
+1 and 3      the winner is excluded, and the scheduler passes again after
+             a waiting table access
 2            the winner is excluded and flagged unfittable, event_unfit
-             pulses with unfit_tid, and the scheduler passes again
+             pulses with unfit_tid, and the scheduler passes again after
+             a waiting table access
 ===========  ============================================================
 
 A pass without a candidate gives a grant with grant_empty set, and the TXOP
@@ -158,21 +161,32 @@ Request queue
 
 The four-entry queue takes a request while ``control_enable`` is 1, the core
 is out of reset and the queue is not full. A request is taken from the queue
-when the scheduler is idle and no table access is waiting. A request with
-radio 3, or for a radio whose ``phy_reset`` bit is set at that moment, is
-dropped with a pulse on ``event_discard``.
+when the scheduler is idle, no table access or pass again is waiting, and the
+``radio_room`` bit of the request's radio is set. A request with radio 3, or
+for a radio whose ``phy_reset`` bit is set at that moment, is taken without
+room and dropped with a pulse on ``event_discard``.
+
+The packer sets ``radio_room`` for a radio while its send context for the
+radio is free and it holds no grant of the radio, so a granted PPDU never
+waits for a PHY port and the scheduler never waits for the packer for longer
+than one walk. A request without room stays at the head of the queue, and the
+requests behind it wait, because requests are served in order.
 
 Tables
 ------
 
 TID_STATE (select 0) and HEAD (select 1) are each two 256-entry macros behind
 ``txagg_sram_256x64`` and ``txagg_sram_256x128``, with index bit 8 choosing the
-macro. Table accesses are served only while the scheduler is idle, and before
-a waiting TXOP start, so that a write always falls between two passes. A
-TID_STATE write stores bits 42:0 (bits 63:43 read as 0), sets the session's
-tail when bit 42 is set, and rewrites the TID's summary entry with deficit 0
-and no flags. Its acknowledge follows when the entry's group has passed the
-write-back.
+macro. Table accesses are served only while the scheduler is idle, before a
+waiting TXOP start, and before a pass again after an excluded winner, so that
+a write always falls between two passes and never between a pass and its
+verdict. An access waits at most for the pass in progress, the walk of its
+winner and the correction of the winner's entry. A TID_STATE write stores bits
+42:0 (bits 63:43 read as 0), sets the session's tail when bit 42 is set, and
+rewrites the TID's summary entry with deficit 0 and without the unfittable
+flag. The exclusion flag stays, so a TID excluded in the TXOP in progress is
+not a candidate in its next pass. Its acknowledge follows when the entry's
+group has passed the write-back.
 
 ==================  ========================================================
 Access              Cycles from table_valid to table_ack_sched, when idle

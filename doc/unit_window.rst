@@ -72,7 +72,7 @@ table_wdata         16     in   bits 15:0 of the table bus write data
 table_ack_window    1      out  one cycle
 table_rdata_window  128    out  SESSION read data, valid with the acknowledge
 session_active      64     out
-session_pending     64     out
+session_pending     64     out  pending flag, or a result in the engine
 session_unacked     64     out
 session_next        768    out  twelve bits a session
 event_stale         1      out  one cycle for each result dropped as stale
@@ -99,6 +99,42 @@ two operations never overlap in the SRAMs and need no bypass. A window
 request made after a commit is therefore answered with the committed next
 sequence number, even when the commit still waited for the engine.
 
+A result can wait for things outside the core: for its bitmap beats, which
+the receive MAC may pause, and for the completion queue, which drains only
+as software reads it. The packer must not wait behind it, because the
+scheduler waits for the packer, and TID_STATE, HEAD and STATION accesses
+wait for the scheduler and the packer. Software would then be unable to
+finish the access that comes before its read of the queue. A result that
+cannot go on in LANE, or that waits for beats in DRAIN, is therefore parked
+as soon as a commit or a packer request waits:
+
+* PARK writes the work register back to its bank and keeps the walk's
+  position, its window start so far and the session's next sequence number
+  in a register bank of its own,
+* the engine returns to IDLE and serves every waiting commit and request in
+  the usual order,
+* the result resumes from IDLE when none is left, with READ, WAIT and FILL of
+  its current word when it was parked in LANE, or in DRAIN.
+
+The registers of the result that the packer's operations do not load (the
+chunk index and carry, ``need``, the header fields and the plan flags) are
+left as they are. ``ba_ready`` stays low while the result is parked, and the
+run encoder goes on writing the entries that it already holds. A request
+that arrives while the result walks without waiting is served when the
+result ends or next waits, so a packer request waits at most for one result
+that has all its beats and room for its entries.
+
+The walk of a parked result and a packer operation never touch the same
+session. A walk commit, a window request and the searches of a walk concern
+a session that the scheduler picked, and ``session_pending`` marks the
+session of the result in the engine as pending, also after an abort or a
+SESSION write cleared its pending flag. A result whose session was not
+pending when its header arrived is dropped and touches neither the bitmap
+nor the session, so a walk that was already under way on its session is
+served as usual. Searches that the packer makes after its commit can meet a
+duplicate result for the same session, and they then read the bitmap as far
+as that result has gone.
+
 A commit sets the pending flag when it is accepted, not when the engine
 reaches it, so that the scheduler sees the session as busy at once. An abort
 from the stream clears the flag directly. Both outrank the engine, and a
@@ -120,12 +156,15 @@ LANE        one 64-bit granule of the work register is updated, and the
             for the run encoder
 WRITE       the work register is written back to the bank
 DRAIN       the remaining beats of a result are taken and dropped
+PARK        a waiting result writes back the work register and keeps its
+            walk, to let the packer's operations in
 FINISH      the pending flag is cleared, a response is given
 ==========  ==============================================================
 
 The session fields are written in the cycle after FINISH from a register, to
 keep the fan-out to the 64 sessions off the FINISH logic. The next operation
-reads them no earlier than two cycles after FINISH.
+reads them no earlier than two cycles after FINISH. A resumed result does not
+read them again.
 
 The walk steps through the aligned 64-bit granules that hold the range of the
 operation, from the lowest sequence number upwards. A word is read once, its
@@ -230,10 +269,10 @@ A SESSION access is served beside the engine and is acknowledged in the
 cycle after it is taken. It must not wait for the engine, because a result
 can wait for the completion queue for as long as software does not read the
 queue, and software cannot read it while its own table access waits. The
-access is taken in a cycle in which the engine is idle or is applying a
-result, outside LOAD, FINISH and the cycle of the engine's session write, so
-it never meets a half-written entry. A read returns the fields of
-``interface.rst`` through the 64-way multiplexer that the engine uses in LOAD
+access is taken in a cycle in which the engine is idle, holds a parked
+result or is applying a result, outside LOAD, FINISH and the cycle of the
+engine's session write, so it never meets a half-written entry. A read
+returns the fields of ``interface.rst`` through the 64-way multiplexer that the engine uses in LOAD
 and that is free in every other state. Bits 15:4 of a read return the window
 start, because the written start sequence number is not kept once the window
 has moved. A read during a result returns the entry from before it.
@@ -251,11 +290,12 @@ acknowledge no new table access is taken until ``table_valid`` has been low.
 Size and timing
 ---------------
 
-Synthesis at the slow corner gives about 15,000 cells, 4,050 of them
+Synthesis at the slow corner gives about 15,500 cells, 4,095 of them
 registers, and meets the 941 ps period by its estimate of the layout. The
 registers are the session fields (1,920 with their reset), the four capture
 registers (1,024), the work word (256), the carry, beat and run masks (320),
-the encoder's slot (141) and the operation. About 3,000 of the cells are the
+the encoder's slot (141), the walk of a parked result (43, loaded in PARK)
+and the operation. About 3,000 of the cells are the
 inverters that the flow's flip-flops without a true output need, one for each
 register. The remainder is mostly the write enables of the session fields,
 the 64-way read multiplexer and the work word's multiplexers. The planned 7,000 cells cannot
@@ -269,7 +309,7 @@ The block-ack rules and the engine are model-checked in Murphi at the
 smallest size at which requests collide. ``scripts/run_models.sh`` builds
 both models with rumur, runs the verifiers with two threads, or with
 ``MODEL_THREADS``, and fails unless each verifies. The figures below are from
-a run with four threads.
+a run with two threads.
 
 ==================  ========================  ==========================
 Item                ba_protocol.m             window_pipeline.m
@@ -279,9 +319,9 @@ Half space          8 (2,048)                 8
 Window              4, storage 4 (1,024)      up to 6, storage 8 (1,024)
 Result bitmap       4 or 8 bits               2 or 4 bits in beats of 2
 MPDUs in a PPDU     1 to 3 (256)              commits of 1 or 2
-Sessions            1                         1
-States              7,337,035                 10,988,428
-Run time            137 s                     83 s
+Sessions            1                         1, and requests of a second
+States              7,337,035                 14,160,872
+Run time            171 s                     209 s
 ==================  ========================  ==========================
 
 ``ba_protocol.m`` models the messages of one session: the transmit window
@@ -302,15 +342,23 @@ session. Its granules are 2 bits wide and a word holds two of them, so every
 2 bits in the model. It holds the two banks with their read data, capture
 registers and work word, the session fields with their write in the cycle
 after FINISH, the pending flag and the header flag, the beat register with
-rotation and carry, the hold of the last beat, and the run encoder with its
-slot, its working masks, the open run and the output register. The packer
-reads the window, searches and commits, and it acts in the cycle after each
-response, since the responses are registered. The MAC offers a header
-whenever no result is in the engine, with the SSN at, ahead of and behind the
-window start, and sends the bitmap beats without gaps. Aborts come at any
-time. ``cq_ready`` can be low in any cycle in which an entry waits and a
-result is in the engine. A reference beside the model applies the
-interface's rules, and its checks are named as a failing run reports them:
+rotation and carry, the hold of the last beat, the parked result with its
+kept walk, and the run encoder with its slot, its working masks, the open run
+and the output register. The packer reads the window, searches and commits,
+and it acts in the cycle after each response, since the responses are
+registered. It is offered the session while neither the pending flag nor a
+result that arrived pending is in the engine, as the scheduler sees
+``session_pending``. While a result is in the engine, the packer can also
+send a window request or a commit of a second session. The fields and the
+bitmap row of that session are not modelled, so its operations leave every
+register that they load undefined, and its commit walks one word in the bank
+of the parked word. A resumed result that reads a register it did not keep
+therefore fails the run. The MAC offers a header whenever no result is in the
+engine, with the SSN at, ahead of and behind the window start, and sends the
+bitmap beats without gaps. Aborts come at any time. ``cq_ready`` can be low
+in any cycle in which an entry waits and a result is in the engine and not
+parked. A reference beside the model applies the interface's rules, and its
+checks are named as a failing run reports them:
 
 =======================================================  ==================================================
 Check                                                    Fails when
@@ -353,6 +401,8 @@ retirement without entry                                 a retired sequence numb
                                                          result and the encoder are done
 failed run open while acknowledging                      the encoder takes acknowledged bits while a failed
                                                          run is open
+packer request waits behind a stalled result             a commit or packer request waits while the engine
+                                                         spends a cycle in LANE or DRAIN without going on
 =======================================================  ==================================================
 
 What the models leave out:
@@ -361,16 +411,20 @@ What the models leave out:
   first is on the air, reordering inside a PPDU, and results older than 4
   newer sequence numbers (1,024 at full size), which are assumed never to be
   delivered.
-* ``window_pipeline.m``: more than one session, table accesses (and with them
+* ``window_pipeline.m``: the fields and bitmap of the second session, walks
+  of its requests other than one word of a commit, table accesses (and with them
   the reopened flag and the engine's free cycles), ``event_stale``, windows of
   the full storage size (the first and last granule in one lane; covered by
   the testbench with 1,024), bitmaps longer than 4 bits, results with fewer
-  beats than their code, SSNs other than at, ahead by 1 and 7, and behind by 1
+  beats than their code, SSNs other than at, ahead by 1, and behind by 1
   and 8, retransmission searches other than from the window start and from
   next, searches made after the commit (the packer makes them to find its
   retransmissions again), a packer that waits between its requests, gaps
   between the beats of a result, and ``cq_ready`` low while no result is in
-  the engine. The last cut keeps the run within five minutes. With
+  the engine. A result meets at most one commit or packer request, after
+  which a packer that holds a window waits until the result is done, and
+  ``cq_ready`` stays high while a result is parked. The SSNs left out and
+  the last three cuts bound the run. With
   ``cq_ready`` low in any cycle in which an entry waits, a run by hand found
   no error in the first 66 million states and was stopped after 15 minutes,
   and the same model with windows up to 3 verifies in 9,840,496 states
@@ -407,7 +461,9 @@ What the models found, and what was decided:
 The slot and the hold were added to the model after the RTL, and no error
 was found in them.
 
-Each model was run with a deliberately broken rule, which it caught:
+Each model was run with a deliberately broken rule, which it caught. The
+first four rows were run on the models before the park was added, the last
+three on the models as they stand:
 
 ==================  =============================================  ================
 Model               Broken rule                                    Caught after
@@ -429,6 +485,16 @@ window_pipeline.m   ``ba_ready`` without the hold, so the last     2,539,956
 window_pipeline.m   the slot moved into the busy encoder in any    172,116 states,
                     cycle with ``cq_ready`` high                   "retirement
                                                                    without entry"
+window_pipeline.m   PARK without writing the work register back    326,969 states,
+                                                                   "result left the
+                                                                   bitmap wrong"
+window_pipeline.m   a resumed result that does not take back       56,945 states,
+                    ``first_lane``                                 read of an
+                                                                   undefined value
+window_pipeline.m   DRAIN that never parks, as in release 1.3      1,551 states,
+                                                                   "packer request
+                                                                   waits behind a
+                                                                   stalled result"
 ==================  =============================================  ================
 
 The test cases taken from these runs are listed in

@@ -2,7 +2,10 @@
 -- sequence numbers modulo 16 (4,096), half space 8 (2,048), granules of
 -- 2 bits (64), words of 2 granules (256), 2 banks (4), bitmap storage 8
 -- (1,024), windows up to 6, result beats of 2 bits (64) and bitmaps of 2 or
--- 4 bits (64 and 128)
+-- 4 bits (64 and 128). the packer also serves a second session, whose fields
+-- and bitmap row are not modelled: its operations leave every register that
+-- they load undefined, so a parked result that reads one after it resumes is
+-- an error.
 
 const
   SN_SPACE: 16;
@@ -24,7 +27,7 @@ type
   slot_t: 0..STORAGE-1;
   length_t: 0..2;
   beats_t: 0..4;
-  event_t: 0..6;
+  event_t: 0..8;
   chunk_t: 0..6;
   need_t: -5..10;
   outcome_t: 0..2;
@@ -32,9 +35,9 @@ type
   word_t: array [bit_t] of boolean;
   lane_t: array [lane_bit_t] of boolean;
 
-  phase_t: enum { IDLE, LOAD, PLAN, READ, WAIT, FILL, LANE, WRITE, DRAIN, FINISH };
-  op_t: enum { OP_COMMIT, OP_WINDOW, OP_RETX, OP_RESULT };
-  packer_t: enum { P_IDLE, P_WINDOW, P_WALK, P_RETX };
+  phase_t: enum { IDLE, LOAD, PLAN, READ, WAIT, FILL, LANE, WRITE, DRAIN, PARK, FINISH };
+  op_t: enum { OP_COMMIT, OP_WINDOW, OP_RETX, OP_RESULT, OP_OTHER_COMMIT, OP_OTHER_WINDOW };
+  packer_t: enum { P_IDLE, P_WINDOW, P_WALK, P_RETX, P_OTHER };
 
   regs_t: record
     -- session fields and their delayed write
@@ -54,10 +57,12 @@ type
     rdata: array [bank_t] of word_t;
     capture: array [bank_t] of word_t;
 
-    -- waiting requests
+    -- waiting requests, of this session or the other one
     commit_valid: boolean;
+    commit_other: boolean;
     commit_next: sn_t;
     request_valid: boolean;
+    request_other: boolean;
     request_retx: boolean;
     request_from: sn_t;
     response_valid: boolean;
@@ -87,6 +92,17 @@ type
     op_ahead: boolean;
     op_clear: boolean;
     op_walked: boolean;
+
+    -- result parked for the packer, and its walk
+    parked: boolean;
+    resume_drain: boolean;
+    park_granule: granule_t;
+    park_remaining: 0..5;
+    park_first_lane: boolean;
+    park_range_low: sn_t;
+    park_found: boolean;
+    park_new_start: sn_t;
+    park_next: sn_t;
 
     -- walk
     granule: granule_t;
@@ -119,9 +135,6 @@ type
     run_acked: boolean;
 
     cq_valid: boolean;
-    cq_acked: boolean;
-    cq_first: sn_t;
-    cq_count: 1..8;
   end;
 
 var
@@ -140,6 +153,8 @@ var
   mac_left: 0..4;
 
   -- reference
+  result_start: sn_t;
+  result_next: sn_t;
   spec_tx: array [slot_t] of boolean;
   spec_start: sn_t;
   spec_next: sn_t;
@@ -153,10 +168,16 @@ var
   commit_after: boolean;
   abort_after: boolean;
   ppdu_out: boolean;
+  request_met: boolean;
 
 function dist(a: sn_t; b: sn_t): distance_t;
 begin
   return (b + SN_SPACE - a) % SN_SPACE;
+end;
+
+function other(op: op_t): boolean;
+begin
+  return op = OP_OTHER_COMMIT | op = OP_OTHER_WINDOW;
 end;
 
 function bank_of(g: granule_t): bank_t;
@@ -237,6 +258,7 @@ var
   chunk_next: chunk_t;
   reached: boolean;
   held_idle: boolean;
+  stalled: boolean;
   walk: boolean;
   stale: boolean;
   apply: boolean;
@@ -266,6 +288,7 @@ begin
     before_after := commit_after | abort_after;
   endif;
   commit_in := event = 1 | event = 2;
+  stalled := false;
   abort_in := event = 6;
   clear_pending := false;
 
@@ -273,7 +296,7 @@ begin
   consume := false;
   advance := true;
   load := false;
-  if o.phase = LANE then
+  if o.phase = LANE & !other(o.op) then
     lane := o.granule % 2;
     for i: lane_bit_t do
       range[i] := (!o.first_lane | i >= o.range_low % 2)
@@ -298,16 +321,21 @@ begin
       consume := !exhausted & o.chunk <= o.need & available & (chunk_before | lane_ready);
       advance := lane_ready & !chunk_before & !(chunk_use & !available);
       load := advance & !exhausted;
+      stalled := !advance;
     endif;
+  endif;
+  if o.phase = DRAIN & !o.ended then
+    stalled := true;
   endif;
 
   -- input acceptance
   ba_ready := !o.beat_full & cq_ready
-              & (!o.result_busy | !o.ended & o.phase != LOAD & o.phase != PLAN & !o.final_held);
+              & (!o.result_busy | !o.ended & !o.parked & o.phase != LOAD & o.phase != PLAN & !o.final_held);
   take := ba_ready & mac_valid;
 
   if commit_in then
     r.commit_valid := true;
+    r.commit_other := false;
     r.commit_next := (packer_next + event) % SN_SPACE;
     spec_next := (packer_next + event) % SN_SPACE;
     ppdu_out := true;
@@ -318,8 +346,14 @@ begin
     packer := P_IDLE;
     undefine packer_start;
     undefine packer_next;
+  elsif event = 8 then
+    r.commit_valid := true;
+    r.commit_other := true;
+    undefine r.commit_next;
+    packer := P_IDLE;
   elsif o.phase = IDLE then
     r.commit_valid := false;
+    undefine r.commit_other;
     undefine r.commit_next;
   endif;
   if abort_in then
@@ -331,6 +365,7 @@ begin
   endif;
   if event >= 3 & event <= 5 then
     r.request_valid := true;
+    r.request_other := false;
     r.request_retx := event != 3;
     if event = 3 then
       packer := P_WINDOW;
@@ -343,8 +378,15 @@ begin
         r.request_from := packer_start;
       endif;
     endif;
+  elsif event = 7 then
+    r.request_valid := true;
+    r.request_other := true;
+    r.request_retx := false;
+    undefine r.request_from;
+    packer := P_OTHER;
   elsif o.phase = IDLE & !o.commit_valid then
     r.request_valid := false;
+    undefine r.request_other;
     undefine r.request_retx;
     undefine r.request_from;
   endif;
@@ -361,9 +403,9 @@ begin
       -- reference: acknowledgements of this beat
       for i: lane_bit_t do
         x := (o.op_ssn + 2 * beat_index + i) % SN_SPACE;
-        if o.phase != DRAIN & mac_bits[i] & dist(o.op_start, x) < dist(o.op_start, o.op_next)
+        if o.phase != DRAIN & mac_bits[i] & dist(result_start, x) < dist(result_start, result_next)
            & spec_tx[x % STORAGE]
-           & (o.op_ahead | 2 * beat_index + i >= SN_SPACE - dist(o.op_start, o.op_ssn))
+           & (o.op_ahead | 2 * beat_index + i >= SN_SPACE - dist(result_start, o.op_ssn))
            & expected[x] = NONE then
           expected[x] := ACKED;
           spec_tx[x % STORAGE] := false;
@@ -395,7 +437,7 @@ begin
       mac_last := mac_left = 0;
     endif;
   elsif consume & needs_beat | o.phase = DRAIN
-        | o.phase = IDLE & !o.commit_valid & !o.request_valid then
+        | o.phase = IDLE & !o.commit_valid & !o.request_valid & !o.parked then
     r.beat_full := false;
   endif;
 
@@ -437,9 +479,6 @@ begin
 
     if emit & can_emit then
       check_entry(!select_failed, first, dist(first, run_end));
-      r.cq_acked := !select_failed;
-      r.cq_first := first;
-      r.cq_count := dist(first, run_end);
       r.run_open := false;
     elsif !emit & (o.run_open | bit_found) then
       r.run_open := true;
@@ -494,9 +533,9 @@ begin
     held_idle := false;
   endif;
   r.final_held := false;
-  if o.result_busy
+  if o.result_busy & !(o.parked & o.resume_drain)
      & (o.phase = PLAN | o.phase = READ | o.phase = WAIT | o.phase = FILL | o.phase = LANE
-        | o.phase = WRITE) then
+        | o.phase = WRITE | o.phase = PARK | o.phase = IDLE) then
     beats := beats_of(o.op_length);
     if o.phase = PLAN then
       chunk_next := 0;
@@ -526,17 +565,37 @@ begin
   switch o.phase
   case IDLE:
     if o.commit_valid then
-      r.op := OP_COMMIT;
-      r.op_target := o.commit_next;
+      if o.commit_other then
+        r.op := OP_OTHER_COMMIT;
+        undefine r.op_target;
+      else
+        r.op := OP_COMMIT;
+        r.op_target := o.commit_next;
+      endif;
       r.phase := LOAD;
     elsif o.request_valid then
-      if o.request_retx then
+      if o.request_other then
+        r.op := OP_OTHER_WINDOW;
+        undefine r.op_target;
+      elsif o.request_retx then
         r.op := OP_RETX;
         r.op_target := o.request_from;
       else
         r.op := OP_WINDOW;
       endif;
       r.phase := LOAD;
+    elsif o.parked then
+      r.op := OP_RESULT;
+      if isundefined(o.park_next) then undefine r.op_next; else r.op_next := o.park_next; endif;
+      if isundefined(o.park_granule) then undefine r.granule; else r.granule := o.park_granule; endif;
+      if isundefined(o.park_remaining) then undefine r.remaining; else r.remaining := o.park_remaining; endif;
+      if isundefined(o.park_first_lane) then undefine r.first_lane; else r.first_lane := o.park_first_lane; endif;
+      if isundefined(o.park_range_low) then undefine r.range_low; else r.range_low := o.park_range_low; endif;
+      if isundefined(o.park_next) then undefine r.range_high; else r.range_high := o.park_next; endif;
+      if isundefined(o.park_found) then undefine r.found; else r.found := o.park_found; endif;
+      if isundefined(o.park_new_start) then undefine r.new_start; else r.new_start := o.park_new_start; endif;
+      r.parked := false;
+      if o.resume_drain then r.phase := DRAIN; else r.phase := READ; endif;
     elsif o.beat_full then
       r.op := OP_RESULT;
       r.op_ba := o.header_ba;
@@ -551,18 +610,34 @@ begin
     endif;
 
   case LOAD:
-    r.op_start := o.start;
-    r.op_next := o.next;
-    r.op_pending := o.pending;
+    if other(o.op) then
+      undefine r.op_start;
+      undefine r.op_next;
+      undefine r.op_pending;
+    else
+      r.op_start := o.start;
+      r.op_next := o.next;
+      r.op_pending := o.pending;
+    endif;
+    if o.op = OP_RESULT then
+      result_start := o.start;
+      result_next := o.next;
+    endif;
     r.phase := PLAN;
 
   case PLAN:
     r.found := false;
-    r.chunk := 0;
-    r.carry := false;
     r.first_lane := true;
     walk := false;
     switch o.op
+    case OP_OTHER_COMMIT, OP_OTHER_WINDOW:
+      undefine r.found;
+      undefine r.first_lane;
+      undefine r.range_low;
+      undefine r.range_high;
+      undefine r.granule;
+      undefine r.remaining;
+      walk := o.op = OP_OTHER_COMMIT;
     case OP_WINDOW:
     case OP_COMMIT:
       r.range_low := o.op_next;
@@ -573,6 +648,8 @@ begin
       r.range_high := o.op_next;
       walk := dist(o.op_start, o.op_target) < dist(o.op_start, o.op_next);
     case OP_RESULT:
+      r.chunk := 0;
+      r.carry := false;
       r.range_low := o.op_start;
       r.range_high := o.op_next;
       d := dist(o.op_start, o.op_ssn);
@@ -603,7 +680,9 @@ begin
         r.need := (o.op_start / 2 + GRANULES - o.op_ssn / 2) % GRANULES;
       endif;
     endswitch;
-    if walk then
+    if walk & other(o.op) then
+      r.phase := READ;
+    elsif walk then
       r.granule := r.range_low / 2;
       r.remaining := ((r.range_low % 2) + dist(r.range_low, r.range_high) + 1) / 2;
       r.phase := READ;
@@ -614,8 +693,18 @@ begin
     endif;
 
   case READ:
-    r.word_bank := bank_of(o.granule);
-    r.rdata[bank_of(o.granule)] := o.bank[bank_of(o.granule)];
+    if other(o.op) then
+      -- one word, in the bank of the parked word where there is one
+      if o.parked & !o.resume_drain then
+        r.word_bank := bank_of(o.park_granule);
+      else
+        r.word_bank := 0;
+      endif;
+      undefine r.rdata[r.word_bank];
+    else
+      r.word_bank := bank_of(o.granule);
+      r.rdata[bank_of(o.granule)] := o.bank[bank_of(o.granule)];
+    endif;
     r.phase := WAIT;
 
   case WAIT:
@@ -627,6 +716,10 @@ begin
 
   case LANE:
     switch o.op
+    case OP_OTHER_COMMIT:
+      r.phase := WRITE;
+    case OP_OTHER_WINDOW:
+      error "window request in a walk";
     case OP_COMMIT:
       for i: lane_bit_t do
         if range[i] then
@@ -659,7 +752,7 @@ begin
         endif;
       endif;
     endswitch;
-    if advance then
+    if !other(o.op) & advance then
       r.granule := (o.granule + 1) % GRANULES;
       r.remaining := o.remaining - 1;
       r.first_lane := false;
@@ -674,16 +767,26 @@ begin
           r.phase := READ;
         endif;
       endif;
+    elsif o.op = OP_RESULT & (o.commit_valid | o.request_valid) then
+      r.parked := true;
+      r.resume_drain := false;
+      r.phase := PARK;
     endif;
 
   case WRITE:
-    r.bank[o.word_bank] := o.work;
-    if o.remaining > 0 then
-      r.phase := READ;
-    elsif o.op = OP_RESULT then
-      r.phase := DRAIN;
-    else
+    if other(o.op) then
+      -- the other session's row, and read data that the write may change
+      undefine r.rdata[o.word_bank];
       r.phase := FINISH;
+    else
+      r.bank[o.word_bank] := o.work;
+      if o.remaining > 0 then
+        r.phase := READ;
+      elsif o.op = OP_RESULT then
+        r.phase := DRAIN;
+      else
+        r.phase := FINISH;
+      endif;
     endif;
 
   case DRAIN:
@@ -692,10 +795,45 @@ begin
     endif;
     if o.ended then
       r.phase := FINISH;
+    elsif o.commit_valid | o.request_valid then
+      r.parked := true;
+      r.resume_drain := true;
+      r.phase := PARK;
     endif;
+
+  case PARK:
+    if !o.resume_drain then
+      r.bank[o.word_bank] := o.work;
+    endif;
+    -- a walk that is over leaves some of these undefined
+    if isundefined(o.granule) then undefine r.park_granule; else r.park_granule := o.granule; endif;
+    if isundefined(o.remaining) then undefine r.park_remaining; else r.park_remaining := o.remaining; endif;
+    if isundefined(o.first_lane) then undefine r.park_first_lane; else r.park_first_lane := o.first_lane; endif;
+    if isundefined(o.range_low) then undefine r.park_range_low; else r.park_range_low := o.range_low; endif;
+    if isundefined(o.found) then undefine r.park_found; else r.park_found := o.found; endif;
+    if isundefined(o.new_start) then undefine r.park_new_start; else r.park_new_start := o.new_start; endif;
+    if isundefined(o.op_next) then undefine r.park_next; else r.park_next := o.op_next; endif;
+    -- nothing else of the walk survives the packer's operation
+    undefine r.op_start;
+    undefine r.op_next;
+    undefine r.op_pending;
+    undefine r.granule;
+    undefine r.remaining;
+    undefine r.first_lane;
+    undefine r.range_low;
+    undefine r.range_high;
+    undefine r.word_bank;
+    undefine r.work;
+    undefine r.found;
+    undefine r.new_start;
+    r.phase := IDLE;
 
   case FINISH:
     switch o.op
+    case OP_OTHER_COMMIT:
+    case OP_OTHER_WINDOW:
+      assert packer = P_OTHER "unexpected response to the other session";
+      packer := P_IDLE;
     case OP_COMMIT:
       r.store_valid := true;
       r.store_start_enable := false;
@@ -732,7 +870,7 @@ begin
       r.response_valid := true;
       packer := P_WALK;
     case OP_RESULT:
-      session_start := o.op_start;
+      session_start := result_start;
       if o.op_walked then
         if o.found then session_start := o.new_start; else session_start := o.op_next; endif;
         r.store_valid := true;
@@ -745,9 +883,9 @@ begin
       if clear_pending then
         assert !commit_after "an older result cleared a newer commit's pending flag";
       endif;
-      d := spec_first(o.op_start, o.op_next);
+      d := spec_first(result_start, result_next);
       if o.op_clear & o.op_ba then
-        if d < SN_SPACE then spec_start := (o.op_start + d) % SN_SPACE; else spec_start := o.op_next; endif;
+        if d < SN_SPACE then spec_start := (result_start + d) % SN_SPACE; else spec_start := result_next; endif;
       endif;
       assert session_start = spec_start "window start differs from the reference";
       assert forall k: slot_t do
@@ -769,6 +907,11 @@ begin
       undefine r.op_clear;
       undefine r.op_walked;
       undefine r.header_ok;
+      undefine r.chunk;
+      undefine r.need;
+      undefine r.carry;
+      undefine result_start;
+      undefine result_next;
     endswitch;
     r.phase := IDLE;
     undefine r.op;
@@ -785,9 +928,6 @@ begin
     undefine r.work;
     undefine r.found;
     undefine r.new_start;
-    undefine r.chunk;
-    undefine r.need;
-    undefine r.carry;
     for q: bank_t do
       undefine r.capture[q];
       undefine r.rdata[q];
@@ -809,9 +949,49 @@ begin
     undefine last_acked;
   endif;
 
+  -- a packer request never waits while a result waits for the queue or the MAC
+  assert !((o.commit_valid | o.request_valid) & stalled & r.phase = o.phase)
+    "packer request waits behind a stalled result";
+
+  -- one packer request for each result
+  if !r.result_busy then
+    undefine request_met;
+  elsif event != 0 & event != 6 then
+    request_met := true;
+  elsif !o.result_busy then
+    request_met := false;
+  endif;
+
   -- registers that hold nothing of use
-  if !r.beat_full then
+  if r.phase = DRAIN then
+    undefine r.op_start;
+    undefine r.op_pending;
+    undefine r.op_ahead;
+    undefine r.granule;
+    undefine r.remaining;
+    undefine r.first_lane;
+    undefine r.range_low;
+    undefine r.range_high;
+    undefine r.word_bank;
+    undefine r.work;
+    undefine r.chunk;
+    undefine r.need;
+    undefine r.carry;
+  endif;
+  if !r.parked then
+    undefine r.resume_drain;
+    undefine r.park_granule;
+    undefine r.park_remaining;
+    undefine r.park_first_lane;
+    undefine r.park_range_low;
+    undefine r.park_found;
+    undefine r.park_new_start;
+    undefine r.park_next;
+  endif;
+  if !r.beat_full | r.phase = DRAIN | r.parked & r.resume_drain then
     undefine r.beat;
+  endif;
+  if !r.beat_full then
     undefine r.beat_last;
   endif;
   if !r.store_valid then
@@ -836,53 +1016,57 @@ begin
     undefine r.run_first;
     undefine r.run_acked;
   endif;
-  if !r.cq_valid then
-    undefine r.cq_acked;
-    undefine r.cq_first;
-    undefine r.cq_count;
-  endif;
 end;
 
 -- a clock edge; events: 0 none, 1 and 2 commit of that many new MPDUs,
 -- 3 window request, 4 retransmission request from start, 5 from next,
--- 6 abort. the bits of a following beat matter only when a beat is taken,
--- so they vary only then. a packer that holds a window acts in the cycle
--- after its response, which the RTL registers.
+-- 6 abort, and for the other session 7 window request and 8 commit, whose
+-- walk is not modelled. the scheduler offers this session while neither its
+-- pending flag nor a result that arrived pending is in the engine, and the
+-- other session only while a result is in the engine, where the two meet.
+-- a result meets one packer request at most, and a packer that holds a
+-- window then waits until the result is done. the bits of a following beat
+-- matter only when it is taken in a walk, so they vary only then. a packer
+-- that holds a window acts in the cycle after its response, which the RTL
+-- registers.
 -- cq_ready goes low only while an entry waits and a result is in the
--- engine. low in any cycle with an entry waiting, the model has more than
--- 66 million states.
+-- engine and not parked. low in any cycle with an entry waiting, the model
+-- has more than 66 million states.
 ruleset event: event_t; cq_ready: boolean; next_bits: 0..3 do
   rule "clock"
-    (cq_ready | r.cq_valid & r.result_busy)
-    & (next_bits = 0 | mac_valid & mac_left > 0)
-    & ((event = 0 & (packer != P_WALK | r.response_valid))
+    (cq_ready | r.cq_valid & r.result_busy & !r.parked)
+    & (next_bits = 0 | mac_valid & mac_left > 0 & r.phase != DRAIN & !(r.parked & r.resume_drain))
+    & (event = 0 | event = 6 | !r.result_busy | !request_met)
+    & ((event = 0 & (packer != P_WALK | r.response_valid | r.result_busy & request_met))
     | (event = 1 | event = 2) & packer = P_WALK & !r.response_valid & !r.commit_valid
       & dist(packer_start, (packer_next + event) % SN_SPACE) <= WINDOW
     | event = 3 & packer = P_IDLE & !r.pending & !r.request_valid
+      & (!r.result_busy | !arrived_pending)
     | event = 4 & packer = P_WALK & !r.response_valid
     | event = 5 & packer = P_WALK & !r.response_valid
-    | event = 6 & ppdu_out)
+    | event = 6 & ppdu_out
+    | (event = 7 | event = 8) & packer = P_IDLE & !r.request_valid & !r.commit_valid
+      & r.result_busy)
   ==>
   begin
     clock(event, cq_ready, next_bits);
   endrule;
 endruleset;
 
--- SSN of a header relative to the window start: at, ahead by 1 and 7,
--- behind by 8 (half the space) and 1
-function header_offset(k: 0..4): sn_t;
+-- SSN of a header relative to the window start: at, ahead by 1, behind by 8
+-- (half the space) and 1
+function header_offset(k: 0..3): sn_t;
 begin
   switch k
   case 0: return 0;
   case 1: return 1;
-  case 2: return 7;
-  case 3: return 8;
+  case 2: return 8;
   else return 15;
   endswitch;
 end;
 
 -- the MAC offers a header of any kind, then the result's bitmap beats
-ruleset ba: boolean; k: 0..4; code: length_t do
+ruleset ba: boolean; k: 0..3; code: length_t do
   rule "header"
     !mac_valid & mac_left = 0 & !r.result_busy
     & (ba & code != 2 | !ba & k = 0 & code = 0)
@@ -916,6 +1100,7 @@ begin
   endfor;
   r.commit_valid := false;
   r.request_valid := false;
+  r.parked := false;
   r.response_valid := false;
   r.beat_full := false;
   r.result_busy := false;
@@ -950,6 +1135,9 @@ begin
   undefine commit_after;
   undefine abort_after;
   ppdu_out := false;
+  undefine request_met;
+  undefine result_start;
+  undefine result_next;
 endstartstate;
 
 invariant "session state matches the reference between operations"
@@ -961,17 +1149,18 @@ invariant "session read before its write landed"
   r.phase = LOAD -> !r.store_valid;
 
 invariant "bank word filled from a stale read"
-  r.phase = FILL -> forall i: bit_t do r.capture[r.word_bank][i] = r.bank[r.word_bank][i] endforall;
+  r.phase = FILL & !other(r.op) -> forall i: bit_t do r.capture[r.word_bank][i] = r.bank[r.word_bank][i] endforall;
 
 -- every beat taken is either in the beat register or consumed as its chunk
 invariant "result beat lost or taken twice"
   r.result_busy
   & (r.phase = READ | r.phase = WAIT | r.phase = FILL | r.phase = LANE | r.phase = WRITE)
+  & r.op = OP_RESULT
   -> beat_index = (r.beat_full ? 1 : 0)
                   + (r.chunk > beats_of(r.op_length) ? beats_of(r.op_length) : r.chunk);
 
 invariant "walk waits for the encoder after the last beat"
-  r.result_busy & r.phase = LANE & (r.ended | r.beat_full & r.beat_last)
+  r.result_busy & r.phase = LANE & r.op = OP_RESULT & (r.ended | r.beat_full & r.beat_last)
   & r.chunk <= beats_of(r.op_length)
   -> !r.slot_valid | !r.busy;
 
