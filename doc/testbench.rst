@@ -36,8 +36,9 @@ tb/files.f                 the bench's sources in compile order
 The RTL and the SRAM models in ``tb/macros`` go ahead of ``tb/files.f``. The bench is built with
 ``verilator --binary --timing`` and a timescale of 1ns/1ps, and runs as
 well in the simulator (``tools/`` gives its command). It uses no DPI, writes
-no file and overrides no parameter. It reads the parameter SCHED_CANDIDATES
-of ``dut`` for the timing bounds and does not reach inside it otherwise.
+no file, overrides no parameter and does not reach inside ``dut``. The
+plusarg ``+sched_candidates`` gives the design's SCHED_CANDIDATES for the
+timing bounds, 16 when it is not given.
 
 Host memory is a sparse array of 16-byte words. Each TID has its ring at
 ``0x80_0000_0000 + TID x 64 KB``. Payloads are laid out from
@@ -287,7 +288,9 @@ Plusargs              What the run checks                           Findings
                       closed and read back, CQ_DATA of an
                       empty queue, CQ_NOT_EMPTY, COUNTER_CLEAR,
                       ``irq`` from TXOP_DISCARD, and TXOP starts
-                      held back while CONTROL.ENABLE is 0.
+                      held back while CONTROL.ENABLE is 0. The
+                      run then goes on with the cases of release
+                      1.3.1, below.
 +test=smpdu           PPDUs of one MPDU on all three ports with     none
 +seed=11              CONTROL.SMPDU clear and then set, between
                       PPDUs of several MPDUs, whose lengths take
@@ -435,6 +438,13 @@ Plusargs              What the run checks                           Findings
                       is then short of its data or never ends.
 ====================  ============================================  ==========
 
+The sign-off takes twelve runs at most, and the locked bench has twelve, so
+the nine cases from stall_tables to phy_end_tokens run in that order at the
+end of the registers run, each from a power-on of its own (every domain reset,
+a new reference model and the bench settings of a run's start) with the seed
+given above. Each case also runs alone with its ``+test`` and ``+seed``, as the
+table gives them. noc_doomed runs only alone.
+
 A run is repeated exactly from its ``+seed`` (1 when none is given); the
 bench draws from its own generator, not from ``$urandom``.
 
@@ -445,8 +455,8 @@ The stall_tables and cq_full_write runs check the waits that
 ``interface.rst`` states for table accesses and TXOP starts. The top records
 the edge that first shows each walk address (ID 3) on the AXI port and the
 edge of each walk beat taken, and the APB master records each transfer's
-setup phase and completion. The bounds use SCHED_CANDIDATES (C) as read from
-``dut`` and the clock periods as simulated, which the simulator rounds to
+setup phase and completion. The bounds use SCHED_CANDIDATES (C) from
+``+sched_candidates`` and the clock periods as simulated, which the simulator rounds to
 10 ps (clk_core 0.94 ns for 0.941176 ns, clk_noc 1.26 ns).
 
 =======  ==================================================  =====================
@@ -542,8 +552,8 @@ each PHY reset, ``rst_apb_n``) on both copies at 8,000 ns, in mid-traffic
 with the gated banks loaded. The bench does not expect these resets, so
 only the comparison is judged in them. A gate whose enable leaves out the
 core reset (``tests/cases/fault_gate_without_reset.patch``) passes every
-locked run and fails four lockstep runs, first on
-``u_window.session_active``; a summary ring gated on its own
+locked run and fails four lockstep runs, first on the sessions' ``active``
+or ``code`` registers; a summary ring gated on its own
 (``tests/cases/fault_ring_gated.patch``) fails the locked workload run and
 the lockstep runs. SRAM contents are compared through the wrappers' read
 data only.
