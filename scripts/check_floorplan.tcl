@@ -1,8 +1,20 @@
 # LAYOUT=placed.def openroad -exit scripts/check_floorplan.tcl
 # Holds a placed layout and the flow's settings to the floorplan and scan rules. Exits 1 on a miss and 2 when it
 # cannot run.
-proc fail {text} {
-  global misses
+# A miss whose key stands in signoff/pending as check_floorplan-FOLDER-KEY, FOLDER being the build folder's
+# name, is printed as pending and does not fail the check.
+proc fail {text {key ""}} {
+  global misses build_dir
+  set row "check_floorplan-[file tail $build_dir]-$key"
+  if {$key ne "" && [file exists signoff/pending]} {
+    set handle [open signoff/pending]
+    set rows [read $handle]
+    close $handle
+    if {[regexp -line "^[string map {- \\-} $row]\\s" $rows]} {
+      puts "PENDING $text ($row in signoff/pending)"
+      return
+    }
+  }
   lappend misses $text
   puts "MISS $text"
 }
@@ -39,7 +51,7 @@ proc main {} {
   close $record
   set start [expr {100.0 * ([dict get $figures cell_area_um2] + [dict get $figures macro_area_um2]) / ($core_width * $core_height)}]
   if {abs($start - 100 * $start_utilization) > 1.0} {
-    fail [format "starting utilization %.1f%%, planned %.0f%%" $start [expr {100 * $start_utilization}]]
+    fail [format "starting utilization %.1f%%, planned %.0f%%" $start [expr {100 * $start_utilization}]] starting_utilization
   }
   if {abs($core_width / $core_height - $aspect_ratio) > 0.01 * $aspect_ratio} {
     fail [format "core %.2f x %.2f um is not %.2f:1" $core_width $core_height $aspect_ratio]
