@@ -129,7 +129,7 @@ doc/layout.png: $(BUILD)/hash/picture.sha256
 
 check-floorplan: $(BUILD)/place/txagg.odb
 	LAYOUT=$(BUILD)/place/txagg.def BUILD_DIR=$(BUILD) $(OPENROAD) -exit scripts/check_floorplan.tcl > $(BUILD)/place/check_floorplan.log 2>&1; \
-	  status=$$?; grep -E "MISS|^outline|^scan|^spares|check_floorplan" $(BUILD)/place/check_floorplan.log; exit $$status
+	  status=$$?; grep -E "MISS|PENDING|^outline|^scan|^spares|check_floorplan" $(BUILD)/place/check_floorplan.log; exit $$status
 
 # the scan-stitched netlist of placement against the RTL, in functional mode
 equiv: $(BUILD)/place/txagg.odb
@@ -187,7 +187,7 @@ ci-smpdu-function: smpdu-src
 ci-grade-function: grade-src
 	signoff run signoff/txagg_1250.toml --only lock,design,bench -j 2 --out $(BUILD)/signoff/ci-grade
 
-# release 1.3: the gated sources with the locked bench
+# release 1.3.1: the repaired gated sources with the bench and its cases
 ci-lp-function: lp-src
 	signoff run signoff/txagg_lp.toml --only lock,design,bench -j 2 --out $(BUILD)/signoff/ci-lp
 
@@ -246,7 +246,7 @@ scan-sim:
 
 # the whole sign-off of every release, each followed by the project's own checks of its layout: release 1.0 on
 # signoff/txagg.toml, release 1.1 (the ECO) on signoff/txagg_smpdu.toml, release 1.2 (the 1.25 GHz grade) on
-# signoff/txagg_1250.toml and release 1.3 (the grade with clock gates) on signoff/txagg_lp.toml. Every step runs,
+# signoff/txagg_1250.toml and release 1.3.1 (the gated grade with its port repairs) on signoff/txagg_lp.toml. Every step runs,
 # one sign-off at a time, and any failure fails the target. SIGNOFF_ARGS=--record writes the main figures to
 # runs/signoff.csv; SMPDU_SIGNOFF_ARGS, GRADE_SIGNOFF_ARGS and LP_SIGNOFF_ARGS give the later releases other
 # arguments, and SIGNOFF_RELEASES picks the releases.
@@ -374,9 +374,10 @@ grade-picture: $(GRADE)/final/txagg.gds
 	  > $(GRADE)/final/picture.log 2>&1 || (tail -20 $(GRADE)/final/picture.log; exit 1)
 
 
-# release 1.3: clock gating of the 1.25 GHz grade
-# The sources are release 1.1's patched copy with eco/lp_rtl.patch on top, in LP/src, and the layout is the
-# grade's, laid out anew in LP with the gates placed and hung on the trees by flow/clock_gates.tcl.
+# release 1.3.1: clock gating of the 1.25 GHz grade, with the port repairs
+# The sources are release 1.1's patched copy with eco/lp_rtl.patch (release 1.3's gates) and the port repairs
+# and their bench cases on top, in LP/src, and the layout is the grade's, laid out anew in LP with the gates
+# placed and hung on the trees by flow/clock_gates.tcl. signoff/txagg_lp.toml judges it.
 LP := $(BUILD)/lp
 LP_PATCHES := $(ECO_PATCHES) eco/lp_rtl.patch eco/ports_rtl.patch eco/ports_tests.patch
 LP_VARS = FUNC_SDC=constraints/func_1250.sdc FLOW_SETTINGS=flow/settings_lp.tcl FLOW_SETTINGS_BASE=flow/settings_1250.tcl
@@ -452,7 +453,7 @@ lp-sim: $(LP)/design.json $(LP)/cells/cells.v
 	  $(addprefix $(CURDIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(LP)/design.json)) \
 	  +test=$(LP_TEST) +seed=$(SEED) +period_ns=$(LP_PERIOD)
 
-# every control output known from reset on, on the gated sources and on release 1.3's final netlist
+# every control output known from reset on, on the gated sources and on release 1.3.1's final netlist
 lp-xcheck: $(LP)/design.json $(LP)/cells/cells.v
 	@$(MAKE) --no-print-directory BUILD=$(LP) xcheck RTL_FILES="$(lp_files) $(LP)/cells/cells.v"
 	@$(MAKE) --no-print-directory BUILD=$(LP)/netlist xcheck RTL_FILES="-nospecify $(LP)/cells/cells.v $(LP)/final/txagg.v"

@@ -74,6 +74,23 @@ Release 1.0 has the fault F4: a core reset that ends while a PHY holds
 release 1.0 a PHY must take beats while ``rst_core_n`` is low, so that the
 held beat is accepted before the reset ends.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 is release 1.3 with its repairs at the ports (``README.rst``
+lists them). Ports, pins, LEF, outline, macro places and supply straps stay
+release 1.0's, so it replaces releases 1.0 to 1.3 in a top without a change
+of floorplan or wiring. Its netlist, timing models, parasitics and scan order
+are its own (``make lp-views``, ``build/lp/views``); the 16 chains hold 2,413
+or 2,414 flops each. Release 1.3's views are built in ``build/lp13/views``
+(``make lp13-views``). Software sees the changes that ``interface.rst``
+states: a table access and a TXOP start of one radio no longer wait for
+another radio's PHY port, except behind a start of that radio, a PHY reset
+no longer sets PPDU_ABORT, and a PPDU whose last beat the PHY took before its
+reset keeps its session pending for its result. The block draws 146.0 mW at
+TT on the workload (run r31, an estimate), and its static drop is 1.63% on
+VDD and 2.27% on VSS.
+
 Pins
 ----
 

@@ -596,6 +596,18 @@ that the patch made a register of its own with its own write condition:
 * 100, the radio copy of station 36 written for every other station's radio
   word.
 
+On release 1.3.1's sources (r31) the check draws anew again: 6 and 91 survive
+as above, 12 and 100 as 11 and 106, and one more survives:
+
+* 95, ``rtl/txagg_window.sv:597``, the commit's precedence inverted for
+  ``range_low`` alone, so a parked result that resumes keeps the
+  ``range_low`` of the request served meanwhile instead of its own. That
+  register masks only the first lane of the walk, so only a result parked in
+  its first lane can show the mutant, and no run shows it. The
+  window pipeline model holds the same rule for ``first_lane`` and catches its
+  loss (``unit_window.rst``); a case that parks a result in its first lane
+  would show this one.
+
 The locked bench programs and schedules stations 0 to 5, 8, 9, 16 to 18 and
 24 to 26 (and reads station 61's entry back), so none of these stations
 carries traffic and no port shows the change. In releases 1.0 to 1.2 the

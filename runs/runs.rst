@@ -40,6 +40,10 @@ r25  4826cec to ce6ef38        route, parts     +63.1 (router)  0           +11.
 r26  ce6ef38                   route, sign-off  +70.2           0           +8.6 (FF)      0         0    129,028  22,371
 r27  c5f4f40                   route, sign-off  +36.9           0           +8.2 (FF)      0         0    132,532  22,517
 r28  190c4c5, release 1.3      route, release   +36.9           0           +8.2 (FF)      0         0    132,532  22,517
+r29  trees to 750ea82, trials  tree, route      +53.7 (flow)    0           +11.1 (flow)   0         0    see      see
+                                                                                                          record   record
+r30  7f21158                   sign-off, bench  n/a             n/a         n/a            0         n/a  n/a      n/a
+r31  d23997a                   route, sign-off  +58.6           0           +5.7 (FF)      0         0    147,416  25,205
 ===  ========================  ===============  ==============  ==========  =============  ========  ===  =======  ========
 
 Records: ``r01_sched_candidates.rst``, ``r02_reset_bypass.rst``,
@@ -65,4 +69,9 @@ tree attempts, the class table and the early drop, and ``r25_lp_route.rst``
 its first routed layouts, ``r26_lp_signoff.rst`` and ``r27_lp_signoff.rst``
 its whole sign-offs (r26 failed on clock-pin slew, r27 passed),
 ``release_1.3.rst`` (r28) the release record with ``r28_drc_windows.txt``,
-and ``signoff.csv`` holds r27's figures for ``txagg_lp``.
+and ``signoff.csv`` holds r27's figures for ``txagg_lp``. From r29 on, rows
+belong to release 1.3.1, release 1.3 with its port repairs:
+``r29_ports_layouts.rst`` records its trial layouts, ``r30_ports_signoff.rst``
+its first whole sign-off, which failed on the bench, ``r31_ports_signoff.rst``
+its passing sign-off, whose figures ``signoff.csv`` now holds for
+``txagg_lp``.
