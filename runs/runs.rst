@@ -44,6 +44,7 @@ r29  trees to 750ea82, trials  tree, route      +53.7 (flow)    0           +11.
                                                                                                           record   record
 r30  7f21158                   sign-off, bench  n/a             n/a         n/a            0         n/a  n/a      n/a
 r31  d23997a                   route, sign-off  +58.6           0           +5.7 (FF)      0         0    147,416  25,205
+r32  e0df389, release 1.3.1    route, release   +58.6           0           +5.7 (FF)      0         0    147,416  25,205
 ===  ========================  ===============  ==============  ==========  =============  ========  ===  =======  ========
 
 Records: ``r01_sched_candidates.rst``, ``r02_reset_bypass.rst``,
@@ -74,4 +75,4 @@ belong to release 1.3.1, release 1.3 with its port repairs:
 ``r29_ports_layouts.rst`` records its trial layouts, ``r30_ports_signoff.rst``
 its first whole sign-off, which failed on the bench, ``r31_ports_signoff.rst``
 its passing sign-off, whose figures ``signoff.csv`` now holds for
-``txagg_lp``.
+``txagg_lp``, and ``release_1.3.1.rst`` (r32) its release run.
