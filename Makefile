@@ -52,7 +52,7 @@ route: $(BUILD)/route/txagg.odb
 eco: $(BUILD)/eco/txagg.odb
 finish: $(BUILD)/final/txagg.def
 gds: $(BUILD)/final/txagg.gds
-views: $(BUILD)/views/txagg.lef smpdu-views grade-views lp13-views lp-views
+views: $(BUILD)/views/txagg.lef smpdu-views grade-views lp13-views lp131-views lp-views
 picture: doc/layout.png
 
 # content hashes
@@ -379,7 +379,7 @@ grade-picture: $(GRADE)/final/txagg.gds
 # and their bench cases on top, in LP/src, and the layout is the grade's, laid out anew in LP with the gates
 # placed and hung on the trees by flow/clock_gates.tcl. signoff/txagg_lp.toml judges it.
 LP := $(BUILD)/lp
-LP_PATCHES := $(ECO_PATCHES) eco/lp_rtl.patch eco/ports_rtl.patch eco/ports_tests.patch
+LP_PATCHES := $(ECO_PATCHES) eco/lp_rtl.patch eco/ports_rtl.patch eco/ports_tests.patch eco/noc_starts_rtl.patch
 LP_VARS = FUNC_SDC=constraints/func_1250.sdc FLOW_SETTINGS=flow/settings_lp.tcl FLOW_SETTINGS_BASE=flow/settings_1250.tcl
 lp_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LP)/design.json)
 lp_make = $(MAKE) --no-print-directory BUILD=$(LP) $(LP_VARS) RTL_FILES="$(lp_files)" \
@@ -422,6 +422,24 @@ lp-views: $(LP)/final/txagg.gds
 lp-picture: $(LP)/final/txagg.gds
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(LP) IMAGE=doc/layout_lp.png $(OPENROAD) -exit flow/picture.tcl \
 	  > $(LP)/final/picture.log 2>&1 || (tail -20 $(LP)/final/picture.log; exit 1)
+
+# release 1.3.1 as released, without the repairs of the TXOP start order and the doomed PPDU, laid out in LP131
+LP131 := $(BUILD)/lp131
+LP131_PATCHES := $(ECO_PATCHES) eco/lp_rtl.patch eco/ports_rtl.patch eco/ports_tests.patch
+lp131_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LP131)/design.json)
+lp131_make = $(MAKE) --no-print-directory BUILD=$(LP131) $(LP_VARS) RTL_FILES="$(lp131_files)" \
+  PIN_SOURCE=$(BUILD)/floorplan/txagg.def
+lp131_src_inputs = $(LP131_PATCHES) design.json $(RTL_FILES) $(BENCH_FILES) $(wildcard tb/*.sv) $(wildcard model/*.sv) \
+  scripts/grade_design.py
+
+.PHONY: lp131-views
+$(LP131)/design.json: $(BUILD)/hash/lp131_src.sha256
+	$(call lp_sources,$(LP131),$(LP131_PATCHES))
+	@echo "lp131: $@ names release 1.3.1's gated sources in $(LP131)/src"
+$(LP131)/final/txagg.gds: $(LP131)/design.json $(BUILD)/floorplan/txagg.odb FORCE
+	@$(lp131_make) $@
+lp131-views: $(LP131)/final/txagg.gds
+	@$(lp131_make) $(LP131)/views/txagg.lef
 
 # release 1.3 as released, without the port repairs, laid out in LP13 for its views
 LP13 := $(BUILD)/lp13
