@@ -379,7 +379,8 @@ grade-picture: $(GRADE)/final/txagg.gds
 # and their bench cases on top, in LP/src, and the layout is the grade's, laid out anew in LP with the gates
 # placed and hung on the trees by flow/clock_gates.tcl. signoff/txagg_lp.toml judges it.
 LP := $(BUILD)/lp
-LP_PATCHES := $(ECO_PATCHES) eco/lp_rtl.patch eco/ports_rtl.patch eco/ports_tests.patch eco/noc_starts_rtl.patch
+LP_PATCHES := $(ECO_PATCHES) eco/lp_rtl.patch eco/ports_rtl.patch eco/ports_tests.patch eco/noc_starts_rtl.patch \
+  eco/noc_starts_tests.patch
 LP_VARS = FUNC_SDC=constraints/func_1250.sdc FLOW_SETTINGS=flow/settings_lp.tcl FLOW_SETTINGS_BASE=flow/settings_1250.tcl
 lp_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LP)/design.json)
 lp_make = $(MAKE) --no-print-directory BUILD=$(LP) $(LP_VARS) RTL_FILES="$(lp_files)" \
