@@ -492,10 +492,11 @@ runs named below are described in ``testbench.rst``, and the layout runs in
        and C waits behind B, against the texts that no PHY port holds a
        start of another radio.
      - costs a re-run
-     - None in the RTL: starts are served in the order accepted. The
-       interface, the plan and row Q1 now say that a start of a radio
-       without room holds the starts behind it.
-     - stall_tables (one start ahead only); the held case is not run
+     - The request queue gives the scheduler the oldest start whose radio
+       has room, so C passes B and starts as it would with radio 0 idle
+       (release 1.3.2, plan rows Q1 and Q9). The start bound counts from
+       the request taken before C, of any radio.
+     - stall_tables, start_bypass
    * - D3
      - The start bound counts from the start ahead and its walk, but B of
        D2 can exceed it by the rest of A's PPDU, and the wait for room is

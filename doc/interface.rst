@@ -195,30 +195,33 @@ Message formats
 TXOP start
 ~~~~~~~~~~
 
-A TXOP start asks for one PPDU on one radio. Requests are served in the order
-that they are accepted. Every request with radio 0 to 2 produces exactly one
-PPDU on that radio's PHY port, unless that radio's PHY domain or the core is
-reset before the PPDU ends. A request with radio 3, or for a radio whose PHY
-domain is in reset when the request is taken from the queue, is accepted,
-discarded and counted in TXOP_DISCARD_COUNT, and sets the status bit
-TXOP_DISCARD. ``txop_ready`` is low while the core is in reset and while
-CONTROL.ENABLE is 0, and otherwise whenever the four-entry request queue is
-full.
+A TXOP start asks for one PPDU on one radio. The requests of one radio are
+served in the order that they are accepted, and a request whose radio has no
+room is passed by later requests of other radios. Every request with radio 0
+to 2 produces exactly one PPDU on that radio's PHY port, unless that radio's
+PHY domain or the core is reset before the PPDU ends. A request with radio 3,
+or for a radio whose PHY domain is in reset when the request is taken from the
+queue, is accepted, discarded and counted in TXOP_DISCARD_COUNT, and sets the
+status bit TXOP_DISCARD. ``txop_ready`` is low while the core is in reset and
+while CONTROL.ENABLE is 0, and otherwise whenever the four-entry request queue
+is full.
 
-A request is taken from the queue once the passes and walks of the request
-before it are over and its radio has room. A radio has room when no PPDU of
-the radio is being admitted and the radio's previous PPDU has handed its
-header word to the framing stream and its last MPDU to the fetcher. The
-fetcher takes a radio's MPDUs only as the radio's staging space frees, at the
-pace of its PHY port, so a request can wait for the PPDU before it on the same
-radio, and the requests behind it, of any radio, wait with it. A request waits
-for no PHY port when no request ahead of it waits for room. It is taken from
-the queue at most 3 x 512 / SCHED_CANDIDATES + 40 clk_core cycles after the
-latest of its acceptance, the taking of the request before it, the last
+When the passes and walks of the request taken before it are over, the oldest
+request in the queue whose radio has room is taken. A radio has room when no
+PPDU of the radio is being admitted and the radio's previous PPDU has handed
+its header word to the framing stream and its last MPDU to the fetcher. A
+request for radio 3 or for a radio in reset needs no room. The fetcher takes a
+radio's MPDUs only as the radio's staging space frees, at the pace of its PHY
+port, so a request can wait for the PPDU before it on the same radio, but it
+never waits for another radio's PHY port. A request is taken from the queue at
+most 3 x 512 / SCHED_CANDIDATES + 40 clk_core cycles after the latest of its
+acceptance, the taking of the request taken before it (of any radio), the last
 descriptor beat (RID 3) that the walks of that request read on the AXI port,
 and the last beat on the port of the PPDU of the previous request of its
 radio, plus 512 / SCHED_CANDIDATES + 8 cycles for each table access served
-meanwhile. A request for radio 3 or for a radio in reset needs no room.
+meanwhile. None of these events depends on another radio's PHY port, and once
+its radio has room, only the request in service and requests accepted before
+it are taken ahead of it.
 
 Scheduling
 ~~~~~~~~~~
@@ -590,6 +593,8 @@ TXOP start for a radio in reset                     Accepted, discarded and coun
 APB access to a core register during a core reset   Completes at once with PSLVERR
 Two TXOP starts for one radio                       Served in order; the second PPDU follows the
                                                     first on the port
+TXOP start of a radio without room, and a later     The later start is taken first, within the
+start of another radio                              bound of TXOP start
 CQ_DATA read and a retirement in the same cycle     The read sees the queue before the push
 COUNTER_CLEAR and a counted event in one cycle      The counter reads 0 afterwards
 ==================================================  ============================================
@@ -625,9 +630,11 @@ noc        Resets the AXI manager and the pass-through pipeline, together with
            waits for AXI data: each such PPDU ends aborted, its session's
            pending flag is cleared, and its staging space is released. An
            aborted PPDU ends with one beat that has ``PFX_last`` and
-           ``PFX_abort`` high, after the last beat of data that it had. A
-           PPDU in progress or admitted when the reset acts may also end
-           aborted when its data had all arrived.
+           ``PFX_abort`` high, after the last beat of data that it had. The
+           reset empties every staging region, so each PPDU with MPDUs whose
+           header word has reached the stream and whose words are not all in
+           its PHY FIFO ends aborted in this way, also when its data had all
+           arrived. A PPDU that ends normally is complete.
 phyN       Resets the radio's PHY port and the core side of its PHY FIFO. The
            core flushes the radio's stream context and staging region, stops
            issuing its fetches, and discards the beats of its bursts still

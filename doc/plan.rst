@@ -113,10 +113,10 @@ head_write        1      write the head descriptor of verdict_tid
 head_data         128    descriptor at the TID's new next sequence number
 ================  =====  ==========================================================
 
-The scheduler takes a TXOP start from its queue only while the
-``radio_room`` bit of its radio is set, except a start that it discards. A
-grant therefore never waits for a PHY port, and the scheduler waits for the
-packer no longer than one walk.
+The scheduler takes the oldest TXOP start in its queue whose radio's
+``radio_room`` bit is set, or that it discards. A grant therefore never waits
+for a PHY port, a start of a radio without room holds no start of another
+radio, and the scheduler waits for the packer no longer than one walk.
 
 Packer and window manager
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -181,8 +181,8 @@ the rest is loaded with the verdict, or at once for an empty grant. The
 context offers the header to the stream and then gives one MPDU command a
 cycle on its radio's port, retransmissions first, while the packer takes the
 next grant. A radio whose fetch command queue is full holds neither another
-radio nor the packer, but a start of a radio without room holds the starts
-behind it, since starts are served in order.
+radio nor the packer, and a start of a radio without room is passed by the
+starts of other radios behind it.
 
 Packer to framing stream (PPDU header)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -522,12 +522,11 @@ applied after ``eco/lp_rtl.patch``, and its bench runs in
 ======  ==============================================================  ===========================
 Row     Change                                                          Bench run
 ======  ==============================================================  ===========================
-Q1      Each radio has a send context in the packer that keeps a PPDU   stall_tables
-        from its verdict to its last MPDU command. The scheduler takes
-        a start only while its radio has room, and serves TID_STATE
-        and HEAD accesses between passes, so no PHY port holds a table
-        access, nor a start of another radio unless a start of its own
-        radio is ahead in the queue.
+Q1      Each radio has a send context in the packer that keeps a PPDU   stall_tables,
+        from its verdict to its last MPDU command. The scheduler takes  start_bypass
+        the oldest start whose radio has room (release 1.3.2), and
+        serves TID_STATE and HEAD accesses between passes, so no PHY
+        port holds a table access or a start of another radio.
 Q2      A block-ack result that waits for its beats or for the          cq_full_write
         completion queue is parked while a request, search or commit
         of the packer is served.
@@ -543,6 +542,21 @@ Q7      The last beat of a PPDU that was on the port when a core reset  held_cor
         came writes no end token.
 Q8      The walk marks each admitted retransmission in the send         session_reopen
         context, so the window manager is not asked after the commit.
+======  ==============================================================  ===========================
+
+Release 1.3.2 repairs two faults of release 1.3.1. It carries its change in
+``eco/noc_starts_rtl.patch``, applied after ``eco/ports_tests.patch``, and its
+bench runs in ``eco/noc_starts_tests.patch``:
+
+======  ==============================================================  ===========================
+Row     Change                                                          Bench run
+======  ==============================================================  ===========================
+Q9      The request queue keeps its entries in the order accepted and   start_bypass
+        gives the scheduler the oldest whose radio has room, so a
+        start waits for no other radio's PHY port.
+Q10     A PPDU that a noc reset dooms ends at its next word, so it      noc_doomed
+        takes none of the data written to its emptied region after
+        the reset.
 ======  ==============================================================  ===========================
 
 .. include:: physical.rst

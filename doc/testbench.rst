@@ -138,312 +138,336 @@ otherwise; only the first 20 errors are printed.
 Runs
 ----
 
-====================  ============================================  ==========
-Plusargs              What the run checks                           Findings
-====================  ============================================  ==========
-+test=workload        Two stations on each radio stream long        R1, R2
-                      A-MPDUs back to back (8, 5 and 4 PPDUs on     C5
-                      the 6, 5 and 2.4 GHz ports) with 3% of
-                      MPDUs lost, lengths of every remainder
-                      modulo 16 and runs of 52-byte MPDUs, and
-                      ready patterns on the 6 and 5 GHz ports.
-                      No port may idle inside a PPDU while it is
-                      ready. STREAM_WORDS must equal the words
-                      seen at the ports, and the run prints
-                      ``FIGURE stream_bytes_per_cycle`` as 16 x
-                      STREAM_WORDS / DEMAND_CYCLES.
-+test=scheduling      TXOPs of each access category on one          R3, R4, R5
-                      station with TIDs of all four; an
-                      11,450-byte head over its station's limit
-                      beside a head that fits only a longer TXOP
-                      and a TID that fits (UNFIT, UNFIT_TID,
-                      exclusion for one TXOP, the flag ended by a
-                      STATION write); SN 100 to 109 with a TXOP
-                      between framing and the result and only SN
-                      107 lost; deficit order among three
-                      background TIDs with quanta 50, 150 and
-                      400; two TIDs of one station meeting with
-                      close deficits; admission at the exact
-                      airtime budget for airtimes of 256 us and
-                      more, with rates that have bit 9 set and
-                      clear.
-+test=window          Window 64 from SN 4090: admission stopped     R9, C1
-                      by the window, a bitmap across the wrap, a
-                      duplicate, a result ahead of the window, one
-                      behind it that reaches into it, one wholly
-                      behind it and a no-block-ack result. Window
-                      1,024: a duplicate of an old result while
-                      the next PPDU is pending. Murphi cases M1,
-                      M2, M3, M9, M10 and M11 of
-                      ``tests/cases/murphi_cases.rst`` at the top
-                      level, with SSN behind the start by less
-                      than, exactly and more than the bitmap
-                      length. Every window size code on sessions
-                      16 to 20, windows 64 and 128 stopping a
-                      PPDU. SESSION reads and every completion
-                      entry are checked.
-+test=errors          DECERR on the third descriptor of a walk      R8, C3
-                      and on the first; SLVERR on a payload word
-                      (FCS inverted, MPDU sent again); SLVERR on a
-                      descriptor re-read (PPDU filled with EOF
-                      padding to its announced length, remaining
-                      MPDUs sent again). ERROR_INFO, DESC_ERROR,
-                      PAYLOAD_ERROR and ``irq``. HEAD of TIDs in
-                      the upper bank after their walks; payload
-                      errors on the first and last words of
-                      MPDUs after more than 16 MPDUs have ended
-                      on one radio.
-+test=errors_burst    One radio at a time, PPDUs of 9 to 30 MPDUs   R8
-+seed=8               of 24 to 64 bytes with SLVERR or DECERR on a
-                      random payload word, now and then on the
-                      last word too, of most of their MPDUs: every
-                      MPDU, all but two, and three of every four
-                      on the 6 GHz port, then every MPDU and all
-                      but two on the 5 GHz port. The port holds
-                      ``ready`` low for 2 to 3 us after the TXOP,
-                      so that the fetcher has staged every MPDU
-                      that it holds an entry for before the first
-                      FCS is sent, and then takes 30 to 100% of
-                      the beats. Every errored MPDU must go out
-                      with an inverted FCS and every other MPDU
-                      with a good one, each PPDU must carry at
-                      least 6 to 15 errored MPDUs, and ERROR_INFO
-                      and PAYLOAD_ERROR are checked after each
-                      PPDU. A last PPDU on each port sends the
-                      errored MPDUs again.
-+test=errors_radios   The same on all three ports at once, in       R8
-+seed=9               three rounds of PPDUs of 9 to 18 MPDUs with
-                      every MPDU, most MPDUs or every other pair
-                      errored, at least 5 in every PPDU. The ports
-                      hold ``ready`` low for 1 to 2 us and then
-                      take 30 to 100% of the beats. Payload errors
-                      of different radios reach ERROR_INFO in any
-                      order, so only its bit 31 is checked.
-+test=reset_core      rst_noc_n, rst_apb_n and rst_core_n, each     R6, R7,
-+seed=5               alone, at a random phase while PPDUs wait     C2, C4,
-                      on a memory of 190 to 325 ns latency:         C6
-                      aborts, PSLVERR during the core reset, an
-                      APB table write abandoned without effect,
-                      TABLE_SELECT and TABLE_DATA cleared,
-                      ``irq`` from TXOP_DISCARD low through the
-                      APB reset and high again after it,
-                      CORE_RESET, a TXOP and a block-ack beat held
-                      through the core reset, and an access on
-                      every port in the first cycle after each
-                      reset. Later PPDUs prove that no beat of a
-                      burst from before the reset is used.
-                      Twice rst_noc_n while a 6 GHz walk waits
-                      on descriptors that the memory holds back
-                      after a random count of 1 to 40: the PPDU
-                      announces the MPDUs before the first one
-                      held back and ends aborted, the SESSION
-                      entry shows the pending flag clear and the
-                      next sequence number after them, and the
-                      next PPDU sends them again.
-                      Twice rst_noc_n while a radio 1 PPDU of
-                      one MPDU waits behind a port held not
-                      ready. The first pass finds how many words
-                      the port takes, and the second stops the
-                      PPDU in front of the MPDU's last word,
-                      which needs no further payload read. A
-                      payload error in the next radio 1 PPDU
-                      must then invert the FCS of its own MPDU
-                      only.
-+test=reset_phy       rst_phy6_n, rst_phy5_n and rst_phy2_n,        R6, R7,
-+seed=6               each alone, in the same traffic: the PPDU     C2, C6
-                      is lost, a TXOP for the radio during the
-                      reset is discarded and counted, the other
-                      radios are unaffected, and a TXOP in the
-                      first cycle after the reset gets its PPDU.
-                      rst_phy2_n twice with fetches of its radio
-                      outstanding behind a slow ``arready``, and
-                      rst_phy6_n with a short PPDU at the port
-                      and an empty one behind it.
-+test=flush_held      Four rounds of rst_phy2_n while radio 0       R6, C2,
-+seed=10              beats wait in the fabric FIFO. A radio 1      F1
-                      PPDU of about 20 MPDUs, each with a payload
-                      error, goes to a port that holds ``ready``
-                      low, so that the stream's queue of errored
-                      ends fills, the fetcher holds the next
-                      errored end and the beats behind it wait. A
-                      radio 0 PPDU of three 400-byte MPDUs is
-                      fetched meanwhile, and the memory holds its
-                      payload back until 400 ns before the reset.
-                      The run notes how many of those words the
-                      block took. The pulse starts 0.3 ns after a
-                      clk_core edge and lasts a whole number of
-                      clk_core periods, four successive counts
-                      from 56 to 67, so that the flush length
-                      takes each parity twice. The radio 0 PPDU is
-                      lost, its MPDUs go out again in a TXOP
-                      issued after the reset, and the radio 1 port
-                      then takes 30 to 100% of the beats.
-                      ERROR_INFO and PAYLOAD_ERROR are checked
-                      after each round.
-+test=registers       ID, reserved bits, PSLVERR on unlisted        none
-+seed=7               addresses and out-of-range table commands,
-                      table writes and reads while radio 2
-                      streams, HEAD after the walk in both
-                      banks, all 64 SESSION entries opened,
-                      closed and read back, CQ_DATA of an
-                      empty queue, CQ_NOT_EMPTY, COUNTER_CLEAR,
-                      ``irq`` from TXOP_DISCARD, and TXOP starts
-                      held back while CONTROL.ENABLE is 0. The
-                      run then goes on with the cases of release
-                      1.3.1, below.
-+test=smpdu           PPDUs of one MPDU on all three ports with     none
-+seed=11              CONTROL.SMPDU clear and then set, between
-                      PPDUs of several MPDUs, whose lengths take
-                      every remainder modulo 16, so that every
-                      count of pad bytes and EOF padding meets
-                      both values of the bit. With the bit set, a
-                      payload error and a descriptor re-read error
-                      on an S-MPDU, an empty PPDU, and S-MPDUs
-                      back to back with PPDUs of several MPDUs and
-                      empty ones. On each port the bit is written
-                      once just before a TXOP start and once just
-                      after a PPDU's first beat, in both
-                      directions, and it is then toggled at random
-                      while all three ports stream. An Ack retires
-                      its S-MPDU with one acknowledged completion
-                      entry of count 1, and a result without
-                      block-ack retires nothing and the next PPDU
-                      sends the MPDU again. CONTROL reads 3 after
-                      a write of all ones.
-+test=smpdu_reset     rst_core_n three times while PPDUs of one     none
-+seed=12              MPDU with the bit set are on ports that take
-                      10% of the beats, with a memory of 150 to
-                      260 ns latency. A CONTROL write during the
-                      reset ends with PSLVERR, an access in the
-                      first clk_apb cycle after it ends with
-                      PSLVERR or reads 0, and CONTROL then reads
-                      0. The next PPDUs of one MPDU go out with
-                      EOF 0, and with EOF 1 once software has set
-                      the bit again. An S-MPDU without an Ack is
-                      sent again. In the second reset the 6 GHz
-                      PPDU carries three MPDUs, and the 2.4 GHz
-                      port takes no beat from before the reset
-                      until 100 ns after it, so that its aborted
-                      last beat must follow the reset. The third
-                      reset comes while one port holds back the
-                      last beat of a word that does not end its
-                      PPDU, and the port keeps that beat back
-                      until 5 us after software has started again
-                      and issued the next TXOP. The held beat, one
-                      aborted last beat of data 0 and then the
-                      whole next PPDU must follow.
-+test=stall_tables    Radio 0 admits 24 MPDUs of 400 to 700 bytes   R1
-+seed=13              for a TXOP of airtime 65,535, and its port
-                      takes the first beat and then holds
-                      ``ready`` low. A radio 2 TXOP start for six
-                      MPDUs and a TABLE_COMMAND read of TID_STATE
-                      300 follow. The read must return the entry
-                      as written within the table bound T_table.
-                      Radio 2's first walk address must be
-                      offered within T_walk, and its first beat
-                      within T_beat, of the later of the start's
-                      acceptance and the last walk beat before
-                      that address. The port then takes every
-                      beat, and both PPDUs are compared.
-+test=cq_full_write   Session 6 sends 100 MPDUs on radio 2 and      none
-+seed=14              session 7 four, and the completion queue is
-                      not drained. A result that acknowledges
-                      every other MPDU of session 6 (50 runs)
-                      fills the queue, and the result of session 7
-                      follows it. A TXOP start on radio 1 whose
-                      winner is session 9 is issued, and then a
-                      TID_STATE write of an unrelated TID, which
-                      must complete within T_table. The queue is
-                      then drained, its 51 entries are checked,
-                      the written entry is read back, and the
-                      session 9 PPDU must follow.
-+test=phy_queued      Three TXOP starts on radio 1 for TIDs of BE,  none
-+seed=15              VI and VO on sessions 0, 1 and 2, while the
-                      port holds ``ready`` low, so that one PPDU
-                      waits at the port, one in the stream and one
-                      in the packer. rst_phy5_n is then held for
-                      50 to 150 ns. Every session must read
-                      pending 0, and each TID must send its MPDUs
-                      again in the next PPDU of its access
-                      category.
-+test=phy_empty       Radio 2 holds a PPDU of session 0 (three      none
-+seed=16              MPDUs) at a port that is not ready, with two
-                      PPDUs without a candidate behind it. A
-                      radio 1 TXOP start without a candidate is
-                      followed, 20 clk_core cycles after its
-                      acceptance, by a 100 ns rst_phy5_n.
-                      SESSION 0 must still read pending 1, and the
-                      result of its PPDU must then be applied and
-                      not counted as stale. The radio 1 start may
-                      also be discarded and counted.
-+test=phy_no_abort    With IRQ_STATUS cleared and IRQ_ENABLE 0x40,  none
-+seed=17              rst_phy6_n is held for 100 ns while a
-                      radio 2 PPDU waits at a port that is not
-                      ready. PPDU_ABORT must stay 0 and ``irq``
-                      low, and the MPDUs must go out in the next
-                      PPDU.
-+test=phy_last_beat   Up to twelve rounds of one PPDU of three      none
-+seed=18              MPDUs, on the three radios in turn and each
-                      on a session of its own. The radio's reset
-                      falls 0.7 to 0.8 ns after the edge that took
-                      the PPDU's last beat and is held for 80 ns.
-                      The session must read pending 1 afterwards,
-                      and a result that acknowledges the three
-                      MPDUs must retire them. The rounds stop at
-                      the first one that finds the flag clear.
-+test=held_core_phy   The radio 0 port takes five words of a PPDU   none
-+seed=19              and holds the next beat through a 100 ns
-                      rst_core_n, and takes beats again 1 us after
-                      the reset, so that the held beat and the
-                      aborted last beat follow it. Software starts
-                      again, and a PPDU of session 0 is then held
-                      at the port through a 100 ns rst_phy2_n.
-                      Session 0 must read pending 0, and its MPDUs
-                      must go out again.
-+test=session_reopen  Session 11 (TID 7 of station 2 on radio 2,    none
-+seed=20              window code 4) sends 40 MPDUs of 600 to
-                      1,500 bytes, and a result without block-ack
-                      leaves them unacknowledged. The next PPDU
-                      admits the same 40. Once its first beat is
-                      offered at a port that is not ready,
-                      SESSION 11 is opened at the TID's tail, and
-                      the port then takes half of the beats. Every
-                      subframe of both PPDUs is parsed, and its
-                      sequence number, length, payload and FCS are
-                      checked against the admitted MPDUs.
-                      SESSION 11 must then read as opened.
-+test=phy_end_tokens  Radio 2 and then radio 0 each send one PPDU   none
-+seed=21              of two 100-byte MPDUs to its end. A BE PPDU
-                      is then held at a port that keeps ``ready``
-                      low, with a VI PPDU of another session
-                      behind it in the PHY FIFO, and the radio's
-                      reset is held for 100 ns. Both sessions must
-                      read pending 0 within 20 us of the release,
-                      and each TID must send the same MPDUs again
-                      in its next PPDU. The result of a later BK
-                      PPDU must then be applied, with
-                      BA_STALE_COUNT unchanged. A second round on
-                      each radio sends five PPDUs before the
-                      reset, so that the radio's count of ended
-                      PPDUs is 1 and then 9 at its resets, never a
-                      multiple of 8.
-+test=noc_doomed      Not in the sign-off's list, and fails: a        none
-                      listed miss. On radio 1, whose port holds
-                      ready low, PPDU A (TID 420) waits for data
-                      when a 100 ns rst_noc_n comes, and a start
-                      for TID 422 follows the reset. When ready
-                      returns, A ends aborted only after it has
-                      sent TID 422's staged bytes, or ends
-                      normally carrying them, and TID 422's PPDU
-                      is then short of its data or never ends.
-====================  ============================================  ==========
+=======================  ============================================  ==========
+Plusargs                 What the run checks                           Findings
+=======================  ============================================  ==========
++test=workload           Two stations on each radio stream long        R1, R2
+                         A-MPDUs back to back (8, 5 and 4 PPDUs on     C5
+                         the 6, 5 and 2.4 GHz ports) with 3% of
+                         MPDUs lost, lengths of every remainder
+                         modulo 16 and runs of 52-byte MPDUs, and
+                         ready patterns on the 6 and 5 GHz ports.
+                         No port may idle inside a PPDU while it is
+                         ready. STREAM_WORDS must equal the words
+                         seen at the ports, and the run prints
+                         ``FIGURE stream_bytes_per_cycle`` as 16 x
+                         STREAM_WORDS / DEMAND_CYCLES.
++test=scheduling         TXOPs of each access category on one          R3, R4, R5
+                         station with TIDs of all four; an
+                         11,450-byte head over its station's limit
+                         beside a head that fits only a longer TXOP
+                         and a TID that fits (UNFIT, UNFIT_TID,
+                         exclusion for one TXOP, the flag ended by a
+                         STATION write); SN 100 to 109 with a TXOP
+                         between framing and the result and only SN
+                         107 lost; deficit order among three
+                         background TIDs with quanta 50, 150 and
+                         400; two TIDs of one station meeting with
+                         close deficits; admission at the exact
+                         airtime budget for airtimes of 256 us and
+                         more, with rates that have bit 9 set and
+                         clear.
++test=window             Window 64 from SN 4090: admission stopped     R9, C1
+                         by the window, a bitmap across the wrap, a
+                         duplicate, a result ahead of the window, one
+                         behind it that reaches into it, one wholly
+                         behind it and a no-block-ack result. Window
+                         1,024: a duplicate of an old result while
+                         the next PPDU is pending. Murphi cases M1,
+                         M2, M3, M9, M10 and M11 of
+                         ``tests/cases/murphi_cases.rst`` at the top
+                         level, with SSN behind the start by less
+                         than, exactly and more than the bitmap
+                         length. Every window size code on sessions
+                         16 to 20, windows 64 and 128 stopping a
+                         PPDU. SESSION reads and every completion
+                         entry are checked.
++test=errors             DECERR on the third descriptor of a walk      R8, C3
+                         and on the first; SLVERR on a payload word
+                         (FCS inverted, MPDU sent again); SLVERR on a
+                         descriptor re-read (PPDU filled with EOF
+                         padding to its announced length, remaining
+                         MPDUs sent again). ERROR_INFO, DESC_ERROR,
+                         PAYLOAD_ERROR and ``irq``. HEAD of TIDs in
+                         the upper bank after their walks; payload
+                         errors on the first and last words of
+                         MPDUs after more than 16 MPDUs have ended
+                         on one radio.
++test=errors_burst       One radio at a time, PPDUs of 9 to 30 MPDUs   R8
++seed=8                  of 24 to 64 bytes with SLVERR or DECERR on a
+                         random payload word, now and then on the
+                         last word too, of most of their MPDUs: every
+                         MPDU, all but two, and three of every four
+                         on the 6 GHz port, then every MPDU and all
+                         but two on the 5 GHz port. The port holds
+                         ``ready`` low for 2 to 3 us after the TXOP,
+                         so that the fetcher has staged every MPDU
+                         that it holds an entry for before the first
+                         FCS is sent, and then takes 30 to 100% of
+                         the beats. Every errored MPDU must go out
+                         with an inverted FCS and every other MPDU
+                         with a good one, each PPDU must carry at
+                         least 6 to 15 errored MPDUs, and ERROR_INFO
+                         and PAYLOAD_ERROR are checked after each
+                         PPDU. A last PPDU on each port sends the
+                         errored MPDUs again.
++test=errors_radios      The same on all three ports at once, in       R8
++seed=9                  three rounds of PPDUs of 9 to 18 MPDUs with
+                         every MPDU, most MPDUs or every other pair
+                         errored, at least 5 in every PPDU. The ports
+                         hold ``ready`` low for 1 to 2 us and then
+                         take 30 to 100% of the beats. Payload errors
+                         of different radios reach ERROR_INFO in any
+                         order, so only its bit 31 is checked.
++test=reset_core         rst_noc_n, rst_apb_n and rst_core_n, each     R6, R7,
++seed=5                  alone, at a random phase while PPDUs wait     C2, C4,
+                         on a memory of 190 to 325 ns latency:         C6
+                         aborts, PSLVERR during the core reset, an
+                         APB table write abandoned without effect,
+                         TABLE_SELECT and TABLE_DATA cleared,
+                         ``irq`` from TXOP_DISCARD low through the
+                         APB reset and high again after it,
+                         CORE_RESET, a TXOP and a block-ack beat held
+                         through the core reset, and an access on
+                         every port in the first cycle after each
+                         reset. Later PPDUs prove that no beat of a
+                         burst from before the reset is used.
+                         Twice rst_noc_n while a 6 GHz walk waits
+                         on descriptors that the memory holds back
+                         after a random count of 1 to 40: the PPDU
+                         announces the MPDUs before the first one
+                         held back and ends aborted, the SESSION
+                         entry shows the pending flag clear and the
+                         next sequence number after them, and the
+                         next PPDU sends them again.
+                         Twice rst_noc_n while a radio 1 PPDU of
+                         one MPDU waits behind a port held not
+                         ready. The first pass finds how many words
+                         the port takes, and the second stops the
+                         PPDU in front of the MPDU's last word,
+                         which needs no further payload read. A
+                         payload error in the next radio 1 PPDU
+                         must then invert the FCS of its own MPDU
+                         only.
++test=reset_phy          rst_phy6_n, rst_phy5_n and rst_phy2_n,        R6, R7,
++seed=6                  each alone, in the same traffic: the PPDU     C2, C6
+                         is lost, a TXOP for the radio during the
+                         reset is discarded and counted, the other
+                         radios are unaffected, and a TXOP in the
+                         first cycle after the reset gets its PPDU.
+                         rst_phy2_n twice with fetches of its radio
+                         outstanding behind a slow ``arready``, and
+                         rst_phy6_n with a short PPDU at the port
+                         and an empty one behind it.
++test=flush_held         Four rounds of rst_phy2_n while radio 0       R6, C2,
++seed=10                 beats wait in the fabric FIFO. A radio 1      F1
+                         PPDU of about 20 MPDUs, each with a payload
+                         error, goes to a port that holds ``ready``
+                         low, so that the stream's queue of errored
+                         ends fills, the fetcher holds the next
+                         errored end and the beats behind it wait. A
+                         radio 0 PPDU of three 400-byte MPDUs is
+                         fetched meanwhile, and the memory holds its
+                         payload back until 400 ns before the reset.
+                         The run notes how many of those words the
+                         block took. The pulse starts 0.3 ns after a
+                         clk_core edge and lasts a whole number of
+                         clk_core periods, four successive counts
+                         from 56 to 67, so that the flush length
+                         takes each parity twice. The radio 0 PPDU is
+                         lost, its MPDUs go out again in a TXOP
+                         issued after the reset, and the radio 1 port
+                         then takes 30 to 100% of the beats.
+                         ERROR_INFO and PAYLOAD_ERROR are checked
+                         after each round.
++test=registers          ID, reserved bits, PSLVERR on unlisted        none
++seed=7                  addresses and out-of-range table commands,
+                         table writes and reads while radio 2
+                         streams, HEAD after the walk in both
+                         banks, all 64 SESSION entries opened,
+                         closed and read back, CQ_DATA of an
+                         empty queue, CQ_NOT_EMPTY, COUNTER_CLEAR,
+                         ``irq`` from TXOP_DISCARD, and TXOP starts
+                         held back while CONTROL.ENABLE is 0. The
+                         run then goes on with the cases of release
+                         1.3.1, below.
++test=smpdu              PPDUs of one MPDU on all three ports with     none
++seed=11                 CONTROL.SMPDU clear and then set, between
+                         PPDUs of several MPDUs, whose lengths take
+                         every remainder modulo 16, so that every
+                         count of pad bytes and EOF padding meets
+                         both values of the bit. With the bit set, a
+                         payload error and a descriptor re-read error
+                         on an S-MPDU, an empty PPDU, and S-MPDUs
+                         back to back with PPDUs of several MPDUs and
+                         empty ones. On each port the bit is written
+                         once just before a TXOP start and once just
+                         after a PPDU's first beat, in both
+                         directions, and it is then toggled at random
+                         while all three ports stream. An Ack retires
+                         its S-MPDU with one acknowledged completion
+                         entry of count 1, and a result without
+                         block-ack retires nothing and the next PPDU
+                         sends the MPDU again. CONTROL reads 3 after
+                         a write of all ones.
++test=smpdu_reset        rst_core_n three times while PPDUs of one     none
++seed=12                 MPDU with the bit set are on ports that take
+                         10% of the beats, with a memory of 150 to
+                         260 ns latency. A CONTROL write during the
+                         reset ends with PSLVERR, an access in the
+                         first clk_apb cycle after it ends with
+                         PSLVERR or reads 0, and CONTROL then reads
+                         0. The next PPDUs of one MPDU go out with
+                         EOF 0, and with EOF 1 once software has set
+                         the bit again. An S-MPDU without an Ack is
+                         sent again. In the second reset the 6 GHz
+                         PPDU carries three MPDUs, and the 2.4 GHz
+                         port takes no beat from before the reset
+                         until 100 ns after it, so that its aborted
+                         last beat must follow the reset. The third
+                         reset comes while one port holds back the
+                         last beat of a word that does not end its
+                         PPDU, and the port keeps that beat back
+                         until 5 us after software has started again
+                         and issued the next TXOP. The held beat, one
+                         aborted last beat of data 0 and then the
+                         whole next PPDU must follow.
++test=stall_tables       Radio 0 admits 24 MPDUs of 400 to 700 bytes   R1
++seed=13                 for a TXOP of airtime 65,535, and its port
+                         takes the first beat and then holds
+                         ``ready`` low. A radio 2 TXOP start for six
+                         MPDUs and a TABLE_COMMAND read of TID_STATE
+                         300 follow. The read must return the entry
+                         as written within the table bound T_table.
+                         Radio 2's first walk address must be
+                         offered within T_walk, and its first beat
+                         within T_beat, of the later of the start's
+                         acceptance and the last walk beat before
+                         that address. The port then takes every
+                         beat, and both PPDUs are compared.
++test=cq_full_write      Session 6 sends 100 MPDUs on radio 2 and      none
++seed=14                 session 7 four, and the completion queue is
+                         not drained. A result that acknowledges
+                         every other MPDU of session 6 (50 runs)
+                         fills the queue, and the result of session 7
+                         follows it. A TXOP start on radio 1 whose
+                         winner is session 9 is issued, and then a
+                         TID_STATE write of an unrelated TID, which
+                         must complete within T_table. The queue is
+                         then drained, its 51 entries are checked,
+                         the written entry is read back, and the
+                         session 9 PPDU must follow.
++test=phy_queued         Three TXOP starts on radio 1 for TIDs of BE,  none
++seed=15                 VI and VO on sessions 0, 1 and 2, while the
+                         port holds ``ready`` low, so that one PPDU
+                         waits at the port, one in the stream and one
+                         in the packer. rst_phy5_n is then held for
+                         50 to 150 ns. Every session must read
+                         pending 0, and each TID must send its MPDUs
+                         again in the next PPDU of its access
+                         category.
++test=phy_empty          Radio 2 holds a PPDU of session 0 (three      none
++seed=16                 MPDUs) at a port that is not ready, with two
+                         PPDUs without a candidate behind it. A
+                         radio 1 TXOP start without a candidate is
+                         followed, 20 clk_core cycles after its
+                         acceptance, by a 100 ns rst_phy5_n.
+                         SESSION 0 must still read pending 1, and the
+                         result of its PPDU must then be applied and
+                         not counted as stale. The radio 1 start may
+                         also be discarded and counted.
++test=phy_no_abort       With IRQ_STATUS cleared and IRQ_ENABLE 0x40,  none
++seed=17                 rst_phy6_n is held for 100 ns while a
+                         radio 2 PPDU waits at a port that is not
+                         ready. PPDU_ABORT must stay 0 and ``irq``
+                         low, and the MPDUs must go out in the next
+                         PPDU.
++test=phy_last_beat      Up to twelve rounds of one PPDU of three      none
++seed=18                 MPDUs, on the three radios in turn and each
+                         on a session of its own. The radio's reset
+                         falls 0.7 to 0.8 ns after the edge that took
+                         the PPDU's last beat and is held for 80 ns.
+                         The session must read pending 1 afterwards,
+                         and a result that acknowledges the three
+                         MPDUs must retire them. The rounds stop at
+                         the first one that finds the flag clear.
++test=held_core_phy      The radio 0 port takes five words of a PPDU   none
++seed=19                 and holds the next beat through a 100 ns
+                         rst_core_n, and takes beats again 1 us after
+                         the reset, so that the held beat and the
+                         aborted last beat follow it. Software starts
+                         again, and a PPDU of session 0 is then held
+                         at the port through a 100 ns rst_phy2_n.
+                         Session 0 must read pending 0, and its MPDUs
+                         must go out again.
++test=session_reopen     Session 11 (TID 7 of station 2 on radio 2,    none
++seed=20                 window code 4) sends 40 MPDUs of 600 to
+                         1,500 bytes, and a result without block-ack
+                         leaves them unacknowledged. The next PPDU
+                         admits the same 40. Once its first beat is
+                         offered at a port that is not ready,
+                         SESSION 11 is opened at the TID's tail, and
+                         the port then takes half of the beats. Every
+                         subframe of both PPDUs is parsed, and its
+                         sequence number, length, payload and FCS are
+                         checked against the admitted MPDUs.
+                         SESSION 11 must then read as opened.
++test=phy_end_tokens     Radio 2 and then radio 0 each send one PPDU   none
++seed=21                 of two 100-byte MPDUs to its end. A BE PPDU
+                         is then held at a port that keeps ``ready``
+                         low, with a VI PPDU of another session
+                         behind it in the PHY FIFO, and the radio's
+                         reset is held for 100 ns. Both sessions must
+                         read pending 0 within 20 us of the release,
+                         and each TID must send the same MPDUs again
+                         in its next PPDU. The result of a later BK
+                         PPDU must then be applied, with
+                         BA_STALE_COUNT unchanged. A second round on
+                         each radio sends five PPDUs before the
+                         reset, so that the radio's count of ended
+                         PPDUs is 1 and then 9 at its resets, never a
+                         multiple of 8.
++test=start_bypass       Stations 0 and 2 on radios 0 and 2 (byte      D2
++seed=22                 limit 60,000, window code 4). Radio 0's
+                         port holds ``ready`` low. A BE start of
+                         radio 0 (60 MPDUs of 1,000 to 1,400 bytes)
+                         offers its first beat, a VO start of radio
+                         0 follows 5 us later and a BE start of
+                         radio 2 20 clk_core cycles after that, with
+                         a TABLE_COMMAND read of TID_STATE 301 beside
+                         it. Radio 2's walk address must come within
+                         T_walk and its first beat within T_beat,
+                         the read within T_table, and radio 0's port
+                         must take no beat. Radio 0 then takes every
+                         beat, and all three PPDUs are compared.
++test=noc_doomed_radios  Station r on radio r, TID 8r (session 2r)     none
++seed=23                 and TID 8r + 6 (session 2r + 1) with 40
+                         MPDUs of 200 to 1,500 bytes each, at ports
+                         that hold ``ready`` low. Each radio's BE
+                         PPDU A offers its first beat while it still
+                         waits for staging space. 0.2 to 3 us later
+                         rst_noc_n is low for 50 to 150 ns, and a VO
+                         start of every radio is accepted within 40
+                         clk_core cycles of its rise. 20 us later the
+                         ports take every beat. Each A must end with
+                         its abort beat within the data fetched for
+                         it before the reset, every byte is compared,
+                         and each VO PPDU must end whole.
++test=noc_doomed         On radio 1, whose port holds ready low, PPDU  none
+                         A (TID 420) waits for data when a 100 ns
+                         rst_noc_n comes, and a start for TID 422
+                         follows the reset. When ready returns, A
+                         must end aborted after the bytes that it
+                         had, and TID 422's PPDU must be whole. Not
+                         in the sign-off's list.
+=======================  ============================================  ==========
 
 The sign-off takes twelve runs at most, and the locked bench has twelve, so
-the nine cases from stall_tables to phy_end_tokens run in that order at the
-end of the registers run, each from a power-on of its own (every domain reset,
-a new reference model and the bench settings of a run's start) with the seed
-given above. Each case also runs alone with its ``+test`` and ``+seed``, as the
-table gives them. noc_doomed runs only alone.
+the eleven cases from stall_tables to noc_doomed_radios run in that order at
+the end of the registers run, each from a power-on of its own (every domain
+reset, a new reference model and the bench settings of a run's start) with the
+seed given above. Each case also runs alone with its ``+test`` and ``+seed``,
+as the table gives them. noc_doomed runs only alone.
 
 A run is repeated exactly from its ``+seed`` (1 when none is given); the
 bench draws from its own generator, not from ``$urandom``.
@@ -451,7 +475,7 @@ bench draws from its own generator, not from ``$urandom``.
 Timing bounds
 -------------
 
-The stall_tables and cq_full_write runs check the waits that
+The stall_tables, cq_full_write and start_bypass runs check the waits that
 ``interface.rst`` states for table accesses and TXOP starts. The top records
 the edge that first shows each walk address (ID 3) on the AXI port and the
 edge of each walk beat taken, and the APB master records each transfer's
@@ -486,6 +510,8 @@ re-reads and six payload bursts) one after another, each returned within the
 interface's 40 clk_noc cycles of its address. Because these overlap in the
 block, the sum also covers the crossings and the framing stream. The first
 beat is taken when ``valid`` and ``first`` are seen, whatever ``ready`` does.
+Radio 2's PPDU in start_bypass has ten MPDUs, so its T_beat counts 21 bursts
+(1,246.3 ns at 0.8 ns).
 
 =======  ===========  ==============  ==============
 Bound    C            0.8 ns          0.941176 ns

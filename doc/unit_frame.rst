@@ -176,9 +176,11 @@ made, so the flag has no effect on that PPDU.
 
 A PHY reset flushes the radio's context, and a noc reset flushes every
 radio's staging state, because the fetcher returns its pointers to the region
-base in both. A PPDU that is in progress or waiting for its header word during
-a noc reset ends at the first word that misses its data, also after the reset
-has ended, and that word is EOF padding with ``fifo_last`` and ``fifo_abort``.
+base in both. A PPDU that is in progress or whose header word waits in the
+context during a noc reset is marked doomed, and its next word, after the
+header word if that was still waiting, is EOF padding with ``fifo_last`` and
+``fifo_abort``. The data that the region holds after the reset belongs to
+later PPDUs, so the doomed PPDU takes none of it.
 Words of a radio in PHY reset are not written.
 
 ``event_abort`` pulses once for each word written to a PHY FIFO with

@@ -160,17 +160,19 @@ Request queue
 -------------
 
 The four-entry queue takes a request while ``control_enable`` is 1, the core
-is out of reset and the queue is not full. A request is taken from the queue
-when the scheduler is idle, no table access or pass again is waiting, and the
-``radio_room`` bit of the request's radio is set. A request with radio 3, or
-for a radio whose ``phy_reset`` bit is set at that moment, is taken without
-room and dropped with a pulse on ``event_discard``.
+is out of reset and the queue is not full. It keeps its entries in the order
+accepted. When the scheduler is idle and no table access or pass again is
+waiting, it takes the oldest entry whose radio's ``radio_room`` bit is set,
+and the entries behind it move up by one. A request with radio 3, or for a
+radio whose ``phy_reset`` bit is set at that moment, is taken without room and
+dropped with a pulse on ``event_discard``.
 
 The packer sets ``radio_room`` for a radio while its send context for the
 radio is free and it holds no grant of the radio, so a granted PPDU never
 waits for a PHY port and the scheduler never waits for the packer for longer
-than one walk. A request without room stays at the head of the queue, and the
-requests behind it wait, because requests are served in order.
+than one walk. Entries of one radio share its room bit, so they leave in the
+order accepted, and an entry whose radio has no room is passed by the entries
+of other radios behind it.
 
 Tables
 ------
