@@ -381,31 +381,34 @@ grade-picture: $(GRADE)/final/txagg.gds
 LP := $(BUILD)/lp
 LP_PATCHES := $(ECO_PATCHES) eco/lp_rtl.patch eco/ports_rtl.patch eco/ports_tests.patch eco/noc_starts_rtl.patch \
   eco/noc_starts_tests.patch
-LP_VARS = FUNC_SDC=constraints/func_1250.sdc FLOW_SETTINGS=flow/settings_lp.tcl FLOW_SETTINGS_BASE=flow/settings_1250.tcl
+LP_VARS = FUNC_SDC=constraints/func_1250.sdc FLOW_SETTINGS=flow/settings_lp132.tcl \
+  FLOW_SETTINGS_BASE="flow/settings_1250.tcl flow/settings_lp.tcl"
+# the settings of releases 1.3 and 1.3.1
+LP131_VARS = FUNC_SDC=constraints/func_1250.sdc FLOW_SETTINGS=flow/settings_lp.tcl FLOW_SETTINGS_BASE=flow/settings_1250.tcl
 lp_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LP)/design.json)
 lp_make = $(MAKE) --no-print-directory BUILD=$(LP) $(LP_VARS) RTL_FILES="$(lp_files)" \
   PIN_SOURCE=$(BUILD)/floorplan/txagg.def
 
-lp_src_inputs = $(LP_PATCHES) design.json $(RTL_FILES) $(BENCH_FILES) $(wildcard tb/*.sv) $(wildcard model/*.sv) \
+lp_src_inputs = $(LP_PATCHES) flow/settings_lp132.tcl design.json $(RTL_FILES) $(BENCH_FILES) $(wildcard tb/*.sv) $(wildcard model/*.sv) \
   scripts/grade_design.py
 
 .PHONY: lp lp-src lp-place lp-equiv lp-check-floorplan lp-views lp-picture lp-sim lp-xcheck
 lp: $(LP)/final/txagg.gds
 lp-src: $(LP)/design.json
 
-# the gated sources in folder $(1), with patches $(2)
+# the gated sources in folder $(1), with patches $(2), laid out with settings $(3)
 define lp_sources
 	@rm -rf $(1)/src && mkdir -p $(1)/src
 	@cp -r rtl tb model design.json $(1)/src
 	@for patch in $(2); do patch -s -t -p1 -d $(1)/src < $$patch || exit 1; done
 	@python3 scripts/grade_design.py $(1)/src/design.json $(1)/design.json --prefix $(1)/src \
-	  --add-file rtl/txagg_clock_gate.sv --config flow/settings_lp.tcl --sdc constraints/func_1250.sdc
+	  --add-file rtl/txagg_clock_gate.sv --config $(3) --sdc constraints/func_1250.sdc
 	@python3 scripts/grade_design.py $(1)/src/design.json $(1)/design_1062.json --prefix $(1)/src \
-	  --add-file rtl/txagg_clock_gate.sv --config flow/settings_lp.tcl --sdc constraints/func_1250.sdc --period 0.941176
+	  --add-file rtl/txagg_clock_gate.sv --config $(3) --sdc constraints/func_1250.sdc --period 0.941176
 endef
 
 $(LP)/design.json: $(BUILD)/hash/lp_src.sha256
-	$(call lp_sources,$(LP),$(LP_PATCHES))
+	$(call lp_sources,$(LP),$(LP_PATCHES),flow/settings_lp132.tcl)
 	@echo "lp: $@ names the gated sources in $(LP)/src with clk_core at 0.8 ns, design_1062.json at 0.941176 ns"
 
 lp-place: $(LP)/design.json $(BUILD)/floorplan/txagg.odb
@@ -428,14 +431,14 @@ lp-picture: $(LP)/final/txagg.gds
 LP131 := $(BUILD)/lp131
 LP131_PATCHES := $(ECO_PATCHES) eco/lp_rtl.patch eco/ports_rtl.patch eco/ports_tests.patch
 lp131_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LP131)/design.json)
-lp131_make = $(MAKE) --no-print-directory BUILD=$(LP131) $(LP_VARS) RTL_FILES="$(lp131_files)" \
+lp131_make = $(MAKE) --no-print-directory BUILD=$(LP131) $(LP131_VARS) RTL_FILES="$(lp131_files)" \
   PIN_SOURCE=$(BUILD)/floorplan/txagg.def
 lp131_src_inputs = $(LP131_PATCHES) design.json $(RTL_FILES) $(BENCH_FILES) $(wildcard tb/*.sv) $(wildcard model/*.sv) \
   scripts/grade_design.py
 
 .PHONY: lp131-views
 $(LP131)/design.json: $(BUILD)/hash/lp131_src.sha256
-	$(call lp_sources,$(LP131),$(LP131_PATCHES))
+	$(call lp_sources,$(LP131),$(LP131_PATCHES),flow/settings_lp.tcl)
 	@echo "lp131: $@ names release 1.3.1's gated sources in $(LP131)/src"
 $(LP131)/final/txagg.gds: $(LP131)/design.json $(BUILD)/floorplan/txagg.odb FORCE
 	@$(lp131_make) $@
@@ -446,14 +449,14 @@ lp131-views: $(LP131)/final/txagg.gds
 LP13 := $(BUILD)/lp13
 LP13_PATCHES := $(ECO_PATCHES) eco/lp_rtl.patch
 lp13_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LP13)/design.json)
-lp13_make = $(MAKE) --no-print-directory BUILD=$(LP13) $(LP_VARS) RTL_FILES="$(lp13_files)" \
+lp13_make = $(MAKE) --no-print-directory BUILD=$(LP13) $(LP131_VARS) RTL_FILES="$(lp13_files)" \
   PIN_SOURCE=$(BUILD)/floorplan/txagg.def
 lp13_src_inputs = $(LP13_PATCHES) design.json $(RTL_FILES) $(BENCH_FILES) $(wildcard tb/*.sv) $(wildcard model/*.sv) \
   scripts/grade_design.py
 
 .PHONY: lp13-views
 $(LP13)/design.json: $(BUILD)/hash/lp13_src.sha256
-	$(call lp_sources,$(LP13),$(LP13_PATCHES))
+	$(call lp_sources,$(LP13),$(LP13_PATCHES),flow/settings_lp.tcl)
 	@echo "lp13: $@ names release 1.3's gated sources in $(LP13)/src"
 $(LP13)/final/txagg.gds: $(LP13)/design.json $(BUILD)/floorplan/txagg.odb FORCE
 	@$(lp13_make) $@

@@ -670,6 +670,16 @@ hold pins under 11 ps (3 + 8) and the repair after the trees aims at 14 ps,
 3 ps more for the change from the placed estimate to the routed one; the
 grade's margins were 8 and 10 ps.
 
+Release 1.3.2 buffers a pin whose worst hold path starts at an input port
+under 26 ps (``flow/settings_lp132.tcl``). Sign-off times each corner in a
+session of its own, so a port budget counts from the register nearest that
+corner's mean clock arrival, while the ECO stage loads both corners and takes
+one register for both. In r34 sign-off's reference in the shift mode at SS
+arrived 11.5 ps before the stage's, and sign-off read the worst port path
+(``rxdma_in_data[101]`` into the north corridor) at -1.9 ps against the
+stage's +12.8 ps, so a port path needs the 11 ps of the other pins and 15 ps
+more.
+
 Figures
 ~~~~~~~
 

@@ -55,13 +55,17 @@ proc extract {} {
 # data pins of registers and macros within the hold margin in any scene
 # Sign-off's own extraction read one SRAM data pin 3.8 ps worse than this one (run r08: +3.0 ps here, -0.8 ps
 # there), so the ECO buffers every pin under hold_eco_margin. A pin whose setup slack could not take a buffer is
-# named and left, and the stage then fails on it.
+# named and left, and the stage then fails on it. Where the settings give hold_port_margin, a pin whose worst hold
+# path starts at an input port is buffered under that margin instead.
 proc hold_misses {} {
-  global hold_eco_margin hold_setup_floor
+  global hold_eco_margin hold_setup_floor hold_port_margin
+  set port_margin $hold_eco_margin
+  if {[info exists hold_port_margin]} { set port_margin [expr {max($hold_eco_margin, $hold_port_margin)}] }
   set misses {}
   foreach pin [all_registers -data_pins] {
     set slack [get_property $pin slack_min]
-    if {$slack eq "" || $slack >= $hold_eco_margin} continue
+    if {$slack eq "" || $slack >= $port_margin} continue
+    if {$slack >= $hold_eco_margin && ![from_port $pin]} continue
     set setup [get_property $pin slack_max]
     if {$setup ne "" && $setup < $hold_setup_floor} {
       puts "eco: [get_full_name $pin] has hold slack $slack ps but setup slack $setup ps, and gets no buffer"
@@ -71,6 +75,12 @@ proc hold_misses {} {
   }
   return $misses
 }
+# whether the worst hold path to a pin starts at an input port
+proc from_port {pin} {
+  set path [lindex [find_timing_paths -to $pin -path_delay min] 0]
+  expr {$path ne "" && [[get_property $path startpoint] is_top_level_port]}
+}
+
 # pins that still miss hold outright
 proc hold_failures {} {
   set failures {}
