@@ -4,6 +4,10 @@
 include = ["signoff/txagg_lp.limits.toml", "signoff/txagg_common.toml"]
 design = "$design_file"
 
+# Twice each tool's time-out, because the timing audit of the functional mode at SS takes about 70 minutes
+# alone on 1,000 ports with their exceptions and went past the default 60 minutes in r35.
+patience = 2
+
 # -D design_file=build/lp/design_1062.json runs the bench at release 1.0's clk_core period; -D
 # layout=build/lp/place/txagg.def serves the checks that need no routing
 [vars]
