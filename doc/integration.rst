@@ -81,15 +81,28 @@ Release 1.3.1 is release 1.3 with its repairs at the ports (``README.rst``
 lists them). Ports, pins, LEF, outline, macro places and supply straps stay
 release 1.0's, so it replaces releases 1.0 to 1.3 in a top without a change
 of floorplan or wiring. Its netlist, timing models, parasitics and scan order
-are its own (``make lp-views``, ``build/lp/views``); the 16 chains hold 2,413
-or 2,414 flops each. Release 1.3's views are built in ``build/lp13/views``
-(``make lp13-views``). Software sees the changes that ``interface.rst``
-states: a table access and a TXOP start of one radio no longer wait for
-another radio's PHY port, except behind a start of that radio, a PHY reset
-no longer sets PPDU_ABORT, and a PPDU whose last beat the PHY took before its
-reset keeps its session pending for its result. The block draws 146.0 mW at
-TT on the workload (run r31, an estimate), and its static drop is 1.63% on
-VDD and 2.27% on VSS.
+are its own (``make lp131-views``, ``build/lp131/views``); the 16 chains hold
+2,413 or 2,414 flops each. Release 1.3's views are built in
+``build/lp13/views`` (``make lp13-views``). Software sees these changes: a
+table access no longer waits for another radio's PHY port, a TXOP start no
+longer waits for one unless a start that waits for room (of any radio) is
+ahead of it, a PHY reset no longer sets PPDU_ABORT, and a PPDU whose last beat the
+PHY took before its reset keeps its session pending for its result. The block
+draws 146.0 mW at TT on the workload (run r31, an estimate), and its static
+drop is 1.63% on VDD and 2.27% on VSS.
+
+Release 1.3.2
+-------------
+
+Release 1.3.2 is release 1.3.1 with two repairs, and replaces releases 1.0 to
+1.3.1 in the same way. Its views are built in ``build/lp/views`` (``make
+lp-views``). Software sees what ``interface.rst`` states: a TXOP start waits
+for no other radio's PHY port, whatever the starts ahead of it, and a PPDU
+that a clk_noc reset dooms ends aborted after the words that it had, so a
+PPDU that ends normally is complete. The block draws 145.1 mW at TT on the
+workload (run r35, an estimate), and its static drop is 1.35% on VDD and
+2.17% on VSS. Release 1.3.2 has not passed a whole sign-off yet
+(``README.rst``, Status).
 
 Pins
 ----

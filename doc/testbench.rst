@@ -634,6 +634,24 @@ as above, 12 and 100 as 11 and 106, and one more survives:
   loss (``unit_window.rst``); a case that parks a result in its first lane
   would show this one.
 
+On release 1.3.2's sources (r34) the five above survive with the same
+numbers, and one more:
+
+* 99, ``rtl/txagg_frame_context.sv:202``, the ``ending`` bit of radio 1's
+  next plan stuck at 0, so the word that ends an MPDU's payload no longer
+  waits for the fetcher's end token. The token is written in the cycle in
+  which the MPDU's last word enters the staging write buffer, ``end_seen``
+  follows one cycle later, and the word can be read no earlier than two
+  cycles after that, because the bank write and ``written`` are each a
+  register stage. The ending word always needs that last word, so the
+  check never holds a word back and no stimulus that the interface allows
+  can show the mutant. A scratch run, not kept in the bench, with radio 1's fetch
+  just in time (400-word PPDUs, memory latency 30 to 40 cycles, payload
+  errors on the last word of 70% of the MPDUs) never took an ending word
+  before its token on the mutated sources, and on the repaired ones the token led the grant by 3
+  cycles at least. This rests on that reading and those runs, not on a
+  proof.
+
 The locked bench programs and schedules stations 0 to 5, 8, 9, 16 to 18 and
 24 to 26 (and reads station 61's entry back), so none of these stations
 carries traffic and no port shows the change. In releases 1.0 to 1.2 the

@@ -45,6 +45,12 @@ r29  trees to 750ea82, trials  tree, route      +53.7 (flow)    0           +11.
 r30  7f21158                   sign-off, bench  n/a             n/a         n/a            0         n/a  n/a      n/a
 r31  d23997a                   route, sign-off  +58.6           0           +5.7 (FF)      0         0    147,416  25,205
 r32  e0df389, release 1.3.1    route, release   +58.6           0           +5.7 (FF)      0         0    147,416  25,205
+r33  c3b017e                   route            +65.7 (flow)    0           +11.1 (flow)   0         0    n/a      n/a
+r34  5983038                   sign-off, slack  +88.6           0           -1.9 (SS,      0         0    n/a      n/a
+                                                                            shift)
+r35  a416e74                   sign-off, audit  +71.9           0           +6.3 (FF)      0         0    148,926  25,316
+                               time-out
+r36  ef68a00                   audit alone      n/a             n/a         n/a            n/a       n/a  n/a      n/a
 ===  ========================  ===============  ==============  ==========  =============  ========  ===  =======  ========
 
 Records: ``r01_sched_candidates.rst``, ``r02_reset_bypass.rst``,
@@ -74,5 +80,11 @@ and ``signoff.csv`` holds r27's figures for ``txagg_lp``. From r29 on, rows
 belong to release 1.3.1, release 1.3 with its port repairs:
 ``r29_ports_layouts.rst`` records its trial layouts, ``r30_ports_signoff.rst``
 its first whole sign-off, which failed on the bench, ``r31_ports_signoff.rst``
-its passing sign-off, whose figures ``signoff.csv`` now holds for
-``txagg_lp``, and ``release_1.3.1.rst`` (r32) its release run.
+its passing sign-off, and ``release_1.3.1.rst`` (r32) its release run. From
+r33 on, rows belong to release 1.3.2, release 1.3.1 with the repairs of the
+TXOP start order and of the doomed PPDU: ``r33_noc_starts_layout.rst`` is its
+first layout, ``r34_noc_starts_signoff.rst`` that layout's sign-off, which
+failed on one hold path from an input port, and
+``r35_noc_starts_signoff.rst`` the sign-off of the layout with its second
+port hold margin, whose timing audit went past its time-out, and r36 (recorded there) that audit's four
+checks run again with the doubled time-out.
