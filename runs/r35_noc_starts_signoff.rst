@@ -64,8 +64,17 @@ Fix
 ``signoff/txagg_lp.toml`` sets ``patience = 2``, which doubles every tool's
 time-out, with its reason. No check, limit or layout changed. The four
 checks were run again with ``--only clocks,sdc,constrained,exceptions
---record`` (r36). A whole sign-off with the new
-setting was not run here.
+--record`` as r36 on ``5ec6437``, beside CI::
+
+  PASS  exceptions   3 of 3 items passed, 6097 s
+  PASS  clocks       25 of 25 items passed, 6098 s
+  PASS  constrained  19 of 19 items passed, 6099 s
+  PASS  sdc          27 of 27 items passed, 6100 s
+  N/A   record       4 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PARTIAL txagg_lp (not signed off): 4 passed
+
+The audit took 89 minutes there. A whole sign-off with the new setting was
+not run here, so release 1.3.2 is not signed off.
 
 Own checks
 ----------

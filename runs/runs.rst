@@ -50,7 +50,7 @@ r34  5983038                   sign-off, slack  +88.6           0           -1.9
                                                                             shift)
 r35  a416e74                   sign-off, audit  +71.9           0           +6.3 (FF)      0         0    148,926  25,316
                                time-out
-r36  ef68a00                   audit alone      n/a             n/a         n/a            n/a       n/a  n/a      n/a
+r36  5ec6437                   audit alone      n/a             n/a         n/a            n/a       n/a  n/a      n/a
 ===  ========================  ===============  ==============  ==========  =============  ========  ===  =======  ========
 
 Records: ``r01_sched_candidates.rst``, ``r02_reset_bypass.rst``,

@@ -31,11 +31,15 @@ txagg_lp,bench_stream_bytes_per_cycle,16
 txagg_lp,cell_area_um2,25316.3
 txagg_lp,core_area_um2,65531.5
 txagg_lp,die_area_um2,66664.9
+txagg_lp,excepted_endpoints,1334
+txagg_lp,exceptions,33
 txagg_lp,hold_slack_ns,0.006293
+txagg_lp,max_delays_ns,0.6
 txagg_lp,period_ns,0.8
 txagg_lp,power_mw,145.082
 txagg_lp,setup_slack_ns,0.07186
 txagg_lp,synth_cells,119036
+txagg_lp,timed_endpoints,160793
 txagg_lp,wire_length_um,1.17123e+06
 txagg_smpdu,bench_stream_bytes_per_cycle,16
 txagg_smpdu,cell_area_um2,21412.3
