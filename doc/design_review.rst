@@ -494,8 +494,10 @@ runs named below are described in ``testbench.rst``, and the layout runs in
      - costs a re-run
      - The request queue gives the scheduler the oldest start whose radio
        has room, so C passes B and starts as it would with radio 0 idle
-       (release 1.3.2, plan rows Q1 and Q9). The start bound counts from
-       the request taken before C, of any radio.
+       (release 1.3.2, plan rows Q1 and Q9), unless walk beats wait behind
+       a fifth MPDU with a payload error of radio 0 or the request queue
+       is full (``interface.rst``, TXOP start). The start bound counts
+       from the request taken before C, of any radio.
      - stall_tables, start_bypass
    * - D3
      - The start bound counts from the start ahead and its walk, but B of

@@ -84,24 +84,27 @@ of floorplan or wiring. Its netlist, timing models, parasitics and scan order
 are its own (``make lp131-views``, ``build/lp131/views``); the 16 chains hold
 2,413 or 2,414 flops each. Release 1.3's views are built in
 ``build/lp13/views`` (``make lp13-views``). Software sees these changes: a
-table access no longer waits for another radio's PHY port, a TXOP start no
-longer waits for one unless a start that waits for room (of any radio) is
-ahead of it, a PHY reset no longer sets PPDU_ABORT, and a PPDU whose last beat the
-PHY took before its reset keeps its session pending for its result. The block
-draws 146.0 mW at TT on the workload (run r31, an estimate), and its static
-drop is 1.63% on VDD and 2.27% on VSS.
+table access no longer waits for another radio's PHY port unless walk beats
+wait behind a fifth MPDU with a payload error, a TXOP start no longer waits
+for one unless a start that waits for room (of any radio) is ahead of it or
+such walk beats are, a PHY reset no longer sets PPDU_ABORT, and a PPDU whose
+last beat the PHY took before its reset keeps its session pending for its
+result. The block draws 146.0 mW at TT on the workload (run r31, an
+estimate), and its static drop is 1.63% on VDD and 2.27% on VSS.
 
 Release 1.3.2
 -------------
 
 Release 1.3.2 is release 1.3.1 with two repairs, and replaces releases 1.0 to
 1.3.1 in the same way. Its views are built in ``build/lp/views`` (``make
-lp-views``). Software sees what ``interface.rst`` states: a TXOP start waits
-for no other radio's PHY port, whatever the starts ahead of it, and a PPDU
-that a clk_noc reset dooms ends aborted after the words that it had, so a
-PPDU that ends normally is complete. The block draws 145.1 mW at TT on the
-workload (run r35, an estimate), and its static drop is 1.35% on VDD and
-2.17% on VSS. Release 1.3.2 has not passed a whole sign-off yet
+lp-views``). Software sees what ``interface.rst`` states. A PPDU that a
+clk_noc reset dooms ends aborted after the words that it had, so a PPDU that
+ends normally is complete. A TXOP start waits for no other radio's PHY port
+except in two cases: when the beats of its walks, or of the walks of the start
+taken before it, wait behind a fifth MPDU with a payload error of another
+radio, and while the request queue is full of starts whose radios have no
+room. The block draws 145.1 mW at TT on the workload (run r35, an estimate),
+and its static drop is 1.35% on VDD and 2.17% on VSS. Release 1.3.2 has not passed a whole sign-off yet
 (``README.rst``, Status).
 
 Pins

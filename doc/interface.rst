@@ -212,16 +212,22 @@ PPDU of the radio is being admitted and the radio's previous PPDU has handed
 its header word to the framing stream and its last MPDU to the fetcher. A
 request for radio 3 or for a radio in reset needs no room. The fetcher takes a
 radio's MPDUs only as the radio's staging space frees, at the pace of its PHY
-port, so a request can wait for the PPDU before it on the same radio, but it
-never waits for another radio's PHY port. A request is taken from the queue at
+port, so a request can wait for the PPDU before it on the same radio. It
+waits for another radio's PHY port in two cases only: when the beats of its
+walks, or of the walks of the request taken before it, wait behind a fifth
+MPDU with a payload error of another radio (PPDU on a PHY port, below), and
+while the queue is full of requests whose radios have no room, since
+``txop_ready`` is then low. A request is taken from the queue at
 most 3 x 512 / SCHED_CANDIDATES + 40 clk_core cycles after the latest of its
 acceptance, the taking of the request taken before it (of any radio), the last
 descriptor beat (RID 3) that the walks of that request read on the AXI port,
 and the last beat on the port of the PPDU of the previous request of its
 radio, plus 512 / SCHED_CANDIDATES + 8 cycles for each table access served
-meanwhile. None of these events depends on another radio's PHY port, and once
-its radio has room, only the request in service and requests accepted before
-it are taken ahead of it.
+meanwhile. None of these events depends on another radio's PHY port, except
+in those two cases: the last descriptor beat when walk beats wait behind
+another radio's fifth MPDU with a payload error, and the acceptance while the
+queue is full. Once its radio has room, only the request in service and
+requests accepted before it are taken ahead of it.
 
 Scheduling
 ~~~~~~~~~~

@@ -116,7 +116,8 @@ head_data         128    descriptor at the TID's new next sequence number
 The scheduler takes the oldest TXOP start in its queue whose radio's
 ``radio_room`` bit is set, or that it discards. A grant therefore never waits
 for a PHY port, a start of a radio without room holds no start of another
-radio, and the scheduler waits for the packer no longer than one walk.
+radio that is in the queue, and the scheduler waits for the packer no longer
+than one walk.
 
 Packer and window manager
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -526,7 +527,10 @@ Q1      Each radio has a send context in the packer that keeps a PPDU   stall_ta
         from its verdict to its last MPDU command. The scheduler takes  start_bypass
         the oldest start whose radio has room (release 1.3.2), and
         serves TID_STATE and HEAD accesses between passes, so no PHY
-        port holds a table access or a start of another radio.
+        port holds a table access or a start of another radio, except
+        through walk beats behind a fifth MPDU with a payload error
+        and, for a start, while the request queue is full
+        (``interface.rst``, TXOP start).
 Q2      A block-ack result that waits for its beats or for the          cq_full_write
         completion queue is parked while a request, search or commit
         of the packer is served.
@@ -553,7 +557,8 @@ Row     Change                                                          Bench ru
 ======  ==============================================================  ===========================
 Q9      The request queue keeps its entries in the order accepted and   start_bypass
         gives the scheduler the oldest whose radio has room, so a
-        start waits for no other radio's PHY port.
+        start waits for no other radio's PHY port, except as row Q1
+        says.
 Q10     A PPDU that a noc reset dooms ends at its next word, so it      noc_doomed
         takes none of the data written to its emptied region after
         the reset.
