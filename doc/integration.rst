@@ -104,8 +104,9 @@ except in two cases: when the beats of its walks, or of the walks of the start
 taken before it, wait behind a fifth MPDU with a payload error of another
 radio, and while the request queue is full of starts whose radios have no
 room. The block draws 145.1 mW at TT on the workload (run r35, an estimate),
-and its static drop is 1.35% on VDD and 2.17% on VSS. Release 1.3.2 has not passed a whole sign-off yet
-(``README.rst``, Status).
+and its static drop is 1.35% on VDD and 2.17% on VSS. Its release run passed
+the sign-off, but like release 1.3.1 it is not signed off on its starting
+utilization (``README.rst``, Status).
 
 Pins
 ----

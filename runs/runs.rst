@@ -51,6 +51,7 @@ r34  5983038                   sign-off, slack  +88.6           0           -1.9
 r35  a416e74                   sign-off, audit  +71.9           0           +6.3 (FF)      0         0    148,926  25,316
                                time-out
 r36  5ec6437                   audit alone      n/a             n/a         n/a            n/a       n/a  n/a      n/a
+r37  89cd11b, release 1.3.2    route, release   +71.9           0           +6.3 (FF)      0         0    148,926  25,316
 ===  ========================  ===============  ==============  ==========  =============  ========  ===  =======  ========
 
 Records: ``r01_sched_candidates.rst``, ``r02_reset_bypass.rst``,
@@ -86,5 +87,6 @@ TXOP start order and of the doomed PPDU: ``r33_noc_starts_layout.rst`` is its
 first layout, ``r34_noc_starts_signoff.rst`` that layout's sign-off, which
 failed on one hold path from an input port, and
 ``r35_noc_starts_signoff.rst`` the sign-off of the layout with its second
-port hold margin, whose timing audit went past its time-out, and r36 (recorded there) that audit's four
-checks run again with the doubled time-out.
+port hold margin, whose timing audit went past its time-out, and r36
+(recorded there) that audit's four checks run again with the doubled
+time-out; ``release_1.3.2.rst`` (r37) is its release run.
